@@ -18,11 +18,15 @@ export CORE_MARGIN_X = 1.08
 export CORE_MARGIN_Y = 2.16
 export CORE_STEP_X = 0.108
 export CORE_STEP_Y = 2.16
-# frozen with the RTL at 9c91b17, from the base netlist at M = 4 by the 50% rule
+# frozen with the RTL at 797c45f, from the base netlist at M = 4 by the 50% rule (netlist of 9c91b17,
+# whose logic 797c45f keeps unchanged)
 # (6,537 um2 of cells and 5,409 um2 of keep-outs give 18,482 um2)
 export CORE_WIDTH ?= 190.188
 export CORE_HEIGHT ?= 97.2
 export MACRO_HALO = 2
+# least gap between the two capture macros of a pair, over the M4 corner spacing of 48 nm: the 10 nm left
+# by rounding to a site gave the router 16 spacing markers between their obstructions
+export MACRO_SPACING = 0.05
 export MACRO_PIN_ROOM = 5
 export PAIR_COUNT = 4
 export CHANNEL_WIDTH = 8
@@ -76,6 +80,8 @@ export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_BAND = 2.16
 export SYNC_FIRST_STAGE = \.first_stage
+# registers with a synchronous reset, by the names that synthesis gives them
+export RESET_FLOP = \$$_SDFF
 export SCAN_SWAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 
 # placement

@@ -155,8 +155,9 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 
 # keep-outs: macros stand flush with the core edge and have a halo on their other sides
-# Every macro starts on a whole site, so the residue macro of a pair stands a fraction of a site east of
-# its code macro, and each table a fraction of a site more than its halo east of its column's edge.
+# Every macro starts on a whole site. The residue macro of a pair stands at least the macro spacing east of
+# its code macro, since their obstructions cover M1 to M4 whole and a sliver between them breaks the
+# layers' spacing; each table stands a fraction of a site more than its halo east of its column's edge.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -169,7 +170,7 @@ proc on_sites {length} {
   return [expr {ceil($length / $site_w - 1e-6) * $site_w}]
 }
 lassign [master_size $::env(CAPTURE_MACRO)] capture_w capture_h
-set residue_offset [on_sites $capture_w]
+set residue_offset [on_sites [expr {$capture_w + $::env(MACRO_SPACING)}]]
 lassign [master_size $::env(TABLE_MACRO)] table_w table_h
 set pair_keepout_w [expr {$residue_offset + $capture_w + 2 * $halo}]
 set pair_keepout_h [expr {$capture_h + $halo}]

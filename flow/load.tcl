@@ -262,7 +262,8 @@ proc check_timing_setup {stage {open_scan_inputs 0}} {
 
 # macros: inside the core, on the manufacturing and placement grids with pins on their tracks, clear of each
 # other's halo, fixed, R0 or MY
-# The two capture macros of a pair stand back to back, closer than one site, and are let through as one.
+# The two capture macros of a pair stand back to back, at least the macro spacing and less than one site
+# more apart, and are let through as one.
 proc check_macros {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -272,6 +273,7 @@ proc check_macros {} {
   set site_w [$site getWidth]
   set row_h [$site getHeight]
   set halo [dbu $::env(MACRO_HALO)]
+  set spacing [dbu $::env(MACRO_SPACING)]
   set faults {}
   set macros {}
   foreach inst [$block getInsts] {
@@ -355,9 +357,11 @@ proc check_macros {} {
       set pair [expr {[[$a getMaster] getName] eq $::env(CAPTURE_MACRO) && [[$b getMaster] getName] eq $::env(CAPTURE_MACRO)
         && [regexp $::env(PAIR_INSTANCES) [plain_name $a] -> pair_a] && [regexp $::env(PAIR_INSTANCES) [plain_name $b] -> pair_b]
         && $pair_a == $pair_b && [$box_a yMin] == [$box_b yMin] && [$box_a yMax] == [$box_b yMax]
-        && $gap_x >= 0 && $gap_x < $site_w}]
+        && $gap_x >= 0 && $gap_x < $site_w + $spacing}]
       if {$gap_x < 0 && $gap_y < 0} {
         lappend faults "[plain_name $a] overlaps [plain_name $b]"
+      } elseif {$pair && $gap_x < $spacing} {
+        lappend faults "[plain_name $a] stands [microns $gap_x] um from [plain_name $b], under the [microns $spacing] um macro spacing"
       } elseif {$gap_x < $halo && $gap_y < $halo && !$pair} {
         lappend faults "[plain_name $a] lies in the [microns $halo] um halo of [plain_name $b]"
       }

@@ -40,6 +40,7 @@ switch -glob $::env(BREAK_CASE) {
   core { shift $table_0 -0.54 }
   overlap { shift $residue_0 -4.32 }
   halo { shift $residue_0 1.08 }
+  spacing { shift $residue_0 -0.054 }
   status { $table_0 setPlacementStatus PLACED }
   orient {
     set box [$table_1 getBBox]
