@@ -69,7 +69,7 @@ check-floorplan-bad:
 # with the guard's message
 BAD_DIR = $(PNR_DIR)/bad
 CONSTRAINT_CASES = sdc_port sdc_pin sdc_cell sdc_clock sdc_lib_cell sdc_unconstrained sdc_unconstrained_place
-MACRO_CASES = grid core overlap halo status orient
+MACRO_CASES = grid core overlap halo spacing status orient
 SUPPLY_CASES = cell_open macro_open wrong_net
 
 # $(1) case, $(2) checkpoint it breaks, $(3) stage script, $(4) what the guard prints, $(5) constraints
@@ -100,6 +100,7 @@ $(eval $(call bad_case,grid,1_floorplan,flow/grid.tcl,off the placement grid,$(S
 $(eval $(call bad_case,core,1_floorplan,flow/grid.tcl,outside the core,$(SDC_FILE)))
 $(eval $(call bad_case,overlap,1_floorplan,flow/grid.tcl,overlaps,$(SDC_FILE)))
 $(eval $(call bad_case,halo,1_floorplan,flow/grid.tcl,um halo of,$(SDC_FILE)))
+$(eval $(call bad_case,spacing,1_floorplan,flow/grid.tcl,um macro spacing,$(SDC_FILE)))
 $(eval $(call bad_case,status,1_floorplan,flow/grid.tcl,not fixed,$(SDC_FILE)))
 $(eval $(call bad_case,orient,1_floorplan,flow/grid.tcl,not R0 or MY,$(SDC_FILE)))
 $(eval $(call bad_case,cell_open,2_grid,flow/scan.tcl,VDD is on no net,$(SDC_FILE)))
@@ -147,7 +148,7 @@ signoff:
 	  fi; \
 	  if [ $$failed -eq 0 ]; then \
 	    echo "=== signoff"; \
-	    signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(TOOL_THREADS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	    signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	    status=$$?; \
 	    verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
 	    cat $(SIGNOFF_LOGS)/signoff.log; \

@@ -124,42 +124,114 @@ foreach flop $flops {
   lappend domain($root) $flop
 }
 
-set record [open $report_dir/scan_chains.txt w]
-set chain 0
+proc distance {a b} {
+  lassign [center $a] x0 y0
+  lassign [center $b] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc clears_on_reset {flop} {
+  set name [$flop getName]
+  return [expr {[regexp $::env(RESET_FLOP) $name] && ![regexp $::env(SYNC_FIRST_STAGE) $name]}]
+}
+
+# the flop of a list that reset clears nearest to a given one, or -1
+proc nearest_cleared {flops target {skip {}}} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    if {$index ni $skip && [clears_on_reset $flop]} {
+      set gap [distance $flop $target]
+      if {$best < 0 || $gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
+# chain ends
+# Each chain ends on a register that reset clears, so that its scan output is known once reset has been held
+# for a clock, and never on a synchronizer's first stage. The cleared flop nearest the chain's last one moves
+# to the end, taken from a neighbouring chain of the clock where the chain has none.
+set chains {}
+set chain_clocks {}
 foreach clock $::env(SCAN_CLOCKS) count $::env(SCAN_CHAINS) {
   foreach order [split_chains $domain($clock) $count [dbu $::env(SCAN_BAND)]] {
-    # a chain never ends on a synchronizer's first stage: the nearest other flop moves to the end
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      if {![regexp $::env(SYNC_FIRST_STAGE) [[lindex $order $index] getName]]} {
-        break
-      }
-    }
-    if {$index < 0} {
-      error "chain $chain holds only first synchronizer stages"
-    }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-
-    set source [[$block findBTerm "$::env(SCAN_IN)\[$chain\]"] getNet]
-    set length 0
-    set wire 0
-    set previous ""
-    foreach flop $order {
-      [$flop findITerm SI] connect $source
-      set source [output_net $flop]
-      incr length
-      if {$previous ne ""} {
-        lassign [center $previous] x0 y0
-        lassign [center $flop] x1 y1
-        incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      }
-      set previous $flop
-    }
-    set port [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
-    free_port $port
-    $port connect $source
-    puts $record "chain $chain clock $clock length $length wire [format %.0f [microns $wire]] um first [[lindex $order 0] getName] last [[lindex $order end] getName]"
-    incr chain
+    lappend chains $order
+    lappend chain_clocks $clock
   }
+}
+set ends {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set order [lindex $chains $chain]
+  set last [lindex $order end]
+  set index [nearest_cleared $order $last]
+  if {$index >= 0} {
+    set end_moved($chain) [distance [lindex $order $index] $last]
+    set chains [lreplace $chains $chain $chain [concat [lreplace $order $index $index] [list [lindex $order $index]]]]
+  } else {
+    set end_moved($chain) -1
+  }
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  if {$end_moved($chain) >= 0} {
+    continue
+  }
+  set order [lindex $chains $chain]
+  set last [lindex $order end]
+  set donor -1
+  for {set other 0} {$other < [llength $chains]} {incr other} {
+    if {$other == $chain || [lindex $chain_clocks $other] ne [lindex $chain_clocks $chain]} {
+      continue
+    }
+    set flops [lindex $chains $other]
+    set index [nearest_cleared $flops $last [list [expr {[llength $flops] - 1}]]]
+    if {$index >= 0 && ($donor < 0 || [distance [lindex $flops $index] $last] < $donor_distance)} {
+      set donor $other
+      set donor_index $index
+      set donor_distance [distance [lindex $flops $index] $last]
+    }
+  }
+  if {$donor < 0} {
+    error "no register that reset clears can end chain $chain"
+  }
+  set flops [lindex $chains $donor]
+  set flop [lindex $flops $donor_index]
+  set chains [lreplace $chains $donor $donor [lreplace $flops $donor_index $donor_index]]
+  set chains [lreplace $chains $chain $chain [concat $order [list $flop]]]
+  set end_moved($chain) $donor_distance
+  set end_donor($chain) $donor
+}
+
+set record [open $report_dir/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set order [lindex $chains $chain]
+  set clock [lindex $chain_clocks $chain]
+  set source [[$block findBTerm "$::env(SCAN_IN)\[$chain\]"] getNet]
+  set length 0
+  set wire 0
+  set previous ""
+  foreach flop $order {
+    [$flop findITerm SI] connect $source
+    set source [output_net $flop]
+    incr length
+    if {$previous ne ""} {
+      incr wire [distance $previous $flop]
+    }
+    set previous $flop
+  }
+  set port [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+  free_port $port
+  $port connect $source
+  set end_note "end moved [format %.1f [microns $end_moved($chain)]] um"
+  if {[info exists end_donor($chain)]} {
+    append end_note " from chain $end_donor($chain)"
+  }
+  puts $record "chain $chain clock $clock length $length wire [format %.0f [microns $wire]] um first [[lindex $order 0] getName] last [[lindex $order end] getName], $end_note"
 }
 close $record
 
