@@ -24,9 +24,9 @@ export CORE_STEP_Y = 2.16
 export CORE_WIDTH ?= 190.188
 export CORE_HEIGHT ?= 97.2
 export MACRO_HALO = 2
-# least gap between the two capture macros of a pair, over the M4 corner spacing of 48 nm: the 10 nm left
-# by rounding to a site gave the router 16 spacing markers between their obstructions
-export MACRO_SPACING = 0.05
+# least gap between the two capture macros of a pair, the 72 nm that wide M4 needs: the 10 nm left by
+# rounding to a site gave the router 16 spacing markers between their obstructions, and 64 nm left 4 on M4
+export MACRO_SPACING = 0.072
 export MACRO_PIN_ROOM = 5
 export PAIR_COUNT = 4
 export CHANNEL_WIDTH = 8
