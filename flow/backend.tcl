@@ -46,7 +46,10 @@ proc count_markers {file} {
 }
 
 proc electrical_violations {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  free_scan_enable
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  hold_scan_enable
+  return $count
 }
 
 proc macro_inputs {} {
@@ -82,7 +85,9 @@ proc report_stage {name} {
   }
   close $file
   report_design_area >> $report_dir/$name.txt
+  free_scan_enable
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/$name.txt
+  hold_scan_enable
   foreach corner {slow fast} side {max min} {
     report_checks -corner $corner -path_delay $side -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 \
       > $report_dir/${name}_${corner}_$side.txt

@@ -21,12 +21,10 @@ proc report_stage {name} {
 
 estimate_parasitics -placement
 
-# ports, electrical limits and the scan enable tree
-# scan_en is held at 0 by the functional constraints, so its net is buffered only on request, and the
-# fanout limit shapes its tree.
+# ports, electrical limits and the scan enable tree, which the fanout limit shapes
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 set_max_fanout $::env(SCAN_ENABLE_FANOUT) [current_design]
-repair_design -case_ports
+repair_limits
 adopt_new_cells
 detailed_placement
 report_stage 6_detail_design

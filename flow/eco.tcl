@@ -37,7 +37,7 @@ if {$misses} {
   }
 
   global_route -start_incremental
-  repair_design
+  repair_limits
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$::env(SETUP_REPAIR_TOOL_ARGS)
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 

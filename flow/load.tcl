@@ -96,6 +96,23 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# The functional constraints hold the scan enable by case analysis, which hides the slew of its tree and
+# keeps that tree out of the repair, while sign-off checks its limits in every mode. Limits are repaired
+# and counted with it free, and the constraints are then read again.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+}
+
+proc hold_scan_enable {} {
+  read_sdc $::env(SDC_FILE)
+}
+
+proc repair_limits {} {
+  free_scan_enable
+  repair_design
+  hold_scan_enable
+}
+
 proc save_checkpoint {name} {
   global result_dir
   write_db $result_dir/$name.odb

@@ -21,7 +21,7 @@ close $record
 
 # repair on the global routes, then route again from scratch, which is quick here and leaves less
 # overflow than an incremental update
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   {*}$::env(SETUP_REPAIR_TOOL_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
