@@ -29,7 +29,10 @@ export MACRO_HALO = 2
 export MACRO_SPACING = 0.072
 export MACRO_PIN_ROOM = 5
 export PAIR_COUNT = 4
+# The pass-through's 320 pins need the 8 um channel, and its 320 flops fill 4.32 um of rows to about 40%. At
+# 8 um the fence sat at 20% while the lane columns and the east strip reached 64 to 66% after repair.
 export CHANNEL_WIDTH = 8
+export PASSTHRU_FENCE_WIDTH = 4.32
 export ENGINE_GROWTH = 0.08
 export REGION_DENSITY_MAX = 0.65
 export REGION_GAP = 2.16

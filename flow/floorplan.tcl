@@ -215,11 +215,12 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   set lane_area [expr {$lane_area + $pair_area($pair) / $pairs}]
 }
 set channel_w $::env(CHANNEL_WIDTH)
+set fence_w $::env(PASSTHRU_FENCE_WIDTH)
 set east_need [expr {$east_area + $::env(ENGINE_GROWTH) * $cell_area}]
 set shared_area [expr {$cell_area - $pairs * $lane_area - $east_area - $passthru_area}]
 set placed_need [expr {$pairs * $lane_area + $east_need}]
 set share [expr {($placed_need + $shared_area) / $placed_need}]
-set free_area [expr {($core_w - $channel_w) * $core_h - $keepout}]
+set free_area [expr {($core_w - $fence_w) * $core_h - $keepout}]
 set density [expr {($placed_need + $shared_area) / $free_area}]
 set column_w [expr {($lane_area * $share / $density + $column_keepout) / $core_h}]
 set column_min [expr {$pair_keepout_w + 2 * $::env(MACRO_PIN_ROOM)}]
@@ -229,7 +230,8 @@ if {$column_w < $column_min} {
 }
 set column_w [expr {ceil($column_w / $step_x - 1e-6) * $step_x}]
 set channel_lx [expr {$core_lx + $pairs * $column_w}]
-set channel_ux [expr {$channel_lx + $channel_w}]
+set channel_ux [expr {$channel_lx + $fence_w}]
+set channel_mid [expr {($channel_lx + $channel_ux) / 2.0}]
 set east_w [expr {$core_ux - $channel_ux}]
 
 # Each column then gets the same free area. Lane 0's table stands flush with the west edge and has no
@@ -326,6 +328,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -halo_width_y $halo
 
 # pass-through channel: a fence that holds both register stages, the gates between them and nothing else
+# The fence is narrower than the channel's pins, and the rows beside it go to lane 3 and the east strip.
 lassign [lindex $regions $pairs] - fence_lx fence_ly fence_ux fence_uy
 set fence [odb::dbRegion_create $block passthru]
 $fence setRegionType EXCLUSIVE
@@ -501,20 +504,20 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   place_edge_pins $names south $from [expr {$from + $side / 2}]
 }
 set rx_width [llength [ports_in_order rx_in*]]
-place_edge_pins [bus rx_in $rx_width] south [expr {$channel_lx + 0.2}] [expr {$channel_ux - 0.2}]
+place_edge_pins [bus rx_in $rx_width] south [expr {$channel_mid - $channel_w / 2 + 0.2}] [expr {$channel_mid + $channel_w / 2 - 0.2}]
 
 # north: each pair's residues east of its capture macros, rx_out above rx_in, the handshake at the east strip
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set from [expr {[lindex $pair_box($pair) 2] + $halo + 0.2}]
-  set to [expr {$column_ux($pair) - 0.2}]
+  set to [expr {min($column_ux($pair), $channel_mid - $channel_w / 2) - 0.2}]
   set names [bus res_data $residue_width [expr {$pair * $residue_width}]]
   if {$pair == $pairs - 1} {
     lappend names res_valid
   }
   place_edge_pins $names north $from $to
 }
-place_edge_pins [bus rx_out $rx_width] north [expr {$channel_lx + 0.2}] [expr {$channel_ux - 0.2}]
-place_edge_pins {frz_req frz_ack} north [expr {$channel_ux + 2}] [expr {$channel_ux + 8}]
+place_edge_pins [bus rx_out $rx_width] north [expr {$channel_mid - $channel_w / 2 + 0.2}] [expr {$channel_mid + $channel_w / 2 - 0.2}]
+place_edge_pins {frz_req frz_ack} north [expr {$channel_mid + $channel_w / 2 + 2}] [expr {$channel_mid + $channel_w / 2 + 8}]
 
 # east: APB, interrupt and scan, north to south
 set east_pins [ports_in_order [list pclk presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* \

@@ -22,7 +22,7 @@ foreach line [split $text \n] {
 foreach name {PLATFORM_DIR ASAP7_USE_VT MACRO_NAMES MACRO_HALO MACRO_PIN_ROOM PAIR_COUNT REGION_DENSITY_MAX ENGINE_GROWTH
               TABLE_MACRO CAPTURE_MACRO PAIR_INSTANCES EAST_INSTANCES ENGINE_INSTANCES PASSTHRU_INSTANCES HOME_SHARE_MIN
               SCAN_CLOCKS SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SYNC_FIRST_STAGE SCAN_ENABLE_FANOUT MIN_ROUTING_LAYER
-              MAX_ROUTING_LAYER CORE_ASPECT_RATIO} {
+              MAX_ROUTING_LAYER CORE_ASPECT_RATIO CHANNEL_WIDTH} {
   if {![info exists setting($name)]} {
     fail "setting $name missing from $config_file"
     exit 1
@@ -474,13 +474,15 @@ if {$wrong} {
   pass "$pins pins on their edges"
 }
 
-# pass-through pins in the channel, in bit order
+# pass-through pins in the channel, centred on the fence, in bit order
+set channel_lx [expr {($fence_lx + $fence_ux - $setting(CHANNEL_WIDTH)) / 2.0}]
+set channel_ux [expr {$channel_lx + $setting(CHANNEL_WIDTH)}]
 set order_faults 0
 foreach bus {rx_in rx_out} {
   set last -1
   for {set bit 0} {[info exists position($bus\[$bit\])]} {incr bit} {
     set x $position($bus\[$bit\])
-    if {$x < $fence_lx || $x > $fence_ux || $x <= $last} {
+    if {$x < $channel_lx || $x > $channel_ux || $x <= $last} {
       incr order_faults
     }
     set last $x
