@@ -27,8 +27,10 @@ export CLOCK_TRIM_THRESHOLDS = SL L R
 # repair
 # Hold repair before the detailed route pads only the ends that miss this margin. At 0 ps the tree took 1,300
 # hold buffers instead of 1,700, but the ECO then mended 112 ends instead of 33, and the routed skew at SS
-# came out at 44 ps instead of 31.
-export HOLD_SLACK_MARGIN = 5
+# came out at 44 ps instead of 31. The block keeps 8 ps of hold at FF after the ECO, since flat timing at a
+# top reads hold inside a block a few picoseconds worse than the block alone; raising this margin from 5 to
+# 10 ps cost about 400 more hold buffers, 0.3% of the cell area, and 6 ps of setup at SS.
+export HOLD_SLACK_MARGIN = 10
 export HOLD_BUFFER_PERCENT = 20
 export SHIFT_SDC_FILE = constraints/dpd_shift.sdc
 
@@ -37,10 +39,9 @@ export ROUTE_LAYER_ADJUSTMENTS = M2-M7 0.2 M6 0 M2 0.05 M4 0.05
 export ROUTE_SLACK_FLOOR = -44
 export ROUTE_END_ITERATION = 64
 
-# eco: endpoints under these slacks, and every electrical violation, are mended; hold keeps a little in hand
-# for sign-off's own extraction
+# eco: endpoints under these slacks, and every electrical violation, are mended
 export ECO_SETUP_MARGIN ?= 0
-export ECO_HOLD_MARGIN ?= 3
+export ECO_HOLD_MARGIN ?= 8
 
 # fill and outputs
 export FILL_CELLS = $(foreach tag,L R SL,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
