@@ -272,9 +272,14 @@ Test
 The block has full scan with clock gating. Scan flops replace the plain
 flops after the floorplan, and the chains are stitched by location after
 the first global placement: 8 chains on ``clk``, balanced within 5% of
-each other, and 1 chain that holds every ``pclk`` flop. No chain ends on a
-synchronizer's first stage. In scan shift both clocks run at 10 ns with
-``scan_en`` high, which also opens every clock gate.
+each other, and 1 chain that holds every ``pclk`` flop. Every chain ends on
+a register that reset clears, so ``scan_out`` is known one clock into reset,
+and never on a synchronizer's first stage. In scan shift both clocks run at
+10 ns with ``scan_en`` high, which also opens every clock gate.
+
+The functional constraints hold ``scan_en`` low by case analysis, which
+hides the slew of its buffer tree from timing. The layout repairs and
+counts electrical limits with the enable free, as sign-off checks them.
 
 Floorplan
 ---------
@@ -308,16 +313,18 @@ The data flow sets the floorplan. Samples enter at the west edge, each
 lane runs from north to south in its own column, residues enter at the
 north edge and codes leave at the south edge.
 
-- Four lane columns, lane 0 westmost, each about 31.8 µm wide, hold their
+- Four lane columns, lane 0 westmost, each about 32.4 µm wide, hold their
   pair's two capture macros back to back at the north edge (pins
-  outward) and the pair's table at the south edge, with its pins facing
+  outward, 118 nm apart, since their obstructions count as wide M4 and need
+  72 nm) and the pair's table at the south edge, with its pins facing
   the lane. The pair's residue pins lie on the north edge above its
   capture macros and its DAC pins on the south edge beside its table, so
   the path from the table read to the DAC port stays inside the column.
-- An 8 µm channel east of lane 3 holds the pass-through. Its ``rx_in`` and
-  ``rx_out`` pins, in bit order, and both register stages lie inside a
-  fence there.
-- The east strip, about 55.6 µm wide, holds the engine, the registers,
+- An 8 µm channel east of lane 3 holds the pass-through's ``rx_in`` and
+  ``rx_out`` pins in bit order, and both register stages lie inside a
+  4.32 µm fence at its middle. The 320 flops fill the fence to about 40%,
+  and the rows beside it belong to lane 3 and the east strip.
+- The east strip, about 57.1 µm wide, holds the engine, the registers,
   the sequencer and the APB slave, with the APB, scan, ``pclk`` and
   ``presetn`` pins on the east edge and the ``frz_`` pins on the north
   edge. A band in it is kept free for the whitening filter of the final

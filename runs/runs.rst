@@ -7,6 +7,10 @@ the uncertainty in, and ideal clocks until the clock tree is built. Hold
 is at FF. Area is the placed standard-cell area without taps. The record
 of each deciding run is in the file named in the last column.
 
+runs/signoff.csv holds the main figures of run clean2. The sign-off
+command writes it in ``make signoff SIGNOFF_FLAGS=--record`` and checks
+every later whole run against it within 2%.
+
 .. list-table::
    :header-rows: 1
 
@@ -73,6 +77,28 @@ of each deciding run is in the file named in the last column.
      - 0
      - +2.7 (FF)
      - 0
-     - 0 router
+     - 16 router markers, macro to macro; sign-off drc pass
      - 47,051
      - signoff-m4.rst
+   * - clean1
+     - a1e1205
+     - 4
+     - make signoff from a clean checkout
+     - +37.2
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 4 router markers, macro to macro; 80 scan-enable slew misses
+     - not kept
+     - signoff-clean.rst
+   * - clean2
+     - 45b21c4
+     - 4
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +48.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 48,725
+     - signoff-clean.rst

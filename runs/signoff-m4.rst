@@ -85,5 +85,6 @@ lvs on its own GDS included. Only ``record`` stays open.
      - 1.06%, 96.0 mW
      - 1.05%, 96.0 mW
 
-Not run: a whole ``make signoff`` from a clean checkout, and a run with
-``--record``.
+Not run here: a whole ``make signoff`` from a clean checkout, and a run
+with ``--record``. Both followed in runs clean1 and clean2
+(signoff-clean.rst).
