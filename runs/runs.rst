@@ -102,3 +102,14 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 48,725
      - signoff-clean.rst
+   * - clean3
+     - be39940
+     - 4
+     - make signoff from a clean checkout, record checked, SIGNOFF PASS
+     - +48.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 48,725
+     - signoff-clean.rst

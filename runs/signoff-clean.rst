@@ -113,5 +113,15 @@ Chains end on registers that reset clears, each moved at most 58 µm from
 the snake's last flop; chain 7 of the engine's products had none and took
 one from chain 5, so the chains hold 1,074 to 1,077 flops.
 
-Not run here: a second whole run that checks ``record`` against the
-file.
+Third run (clean3)
+------------------
+
+Run clean3 repeated ``make signoff`` (without ``--record``) on a clean
+checkout of commit be39940, which added only the record file and the
+documents. It took 24.4 minutes and checked the record::
+
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of the record came out equal to clean2's, to the last digit,
+so the rebuild repeats exactly at 8 threads.
