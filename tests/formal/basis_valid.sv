@@ -45,6 +45,7 @@ module basis_valid_check #(
     logic       corr_start;
     logic       upd_start;
     logic       restore;
+    logic       eng_stop;
     logic       corr_done;
     logic       upd_done;
     logic       tbl_timeout;
@@ -76,7 +77,7 @@ module basis_valid_check #(
         .cap_stop    (),
         .corr_start  (corr_start),
         .upd_start   (upd_start),
-        .eng_stop    (),
+        .eng_stop    (eng_stop),
         .commit      (),
         .restore     (restore),
         .evt_done    (),
@@ -92,7 +93,7 @@ module basis_valid_check #(
         .scan_en      (scan_en),
         .corr_start   (corr_start),
         .upd_start    (upd_start),
-        .stop         (restore),
+        .stop         (eng_stop),
         .mu_c         (mu_c),
         .mu_t         (mu_t),
         .tbl_limit    (tbl_limit),
