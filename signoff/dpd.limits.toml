@@ -89,3 +89,20 @@ max = 11
 figure = "bench_passthrough_cycles" # FIGURE passthrough_cycles: rx_in to rx_out
 min = 2
 max = 2
+
+# outline, fixed at RTL freeze from the base netlist at M = 4: 6,537 um2 of
+# synthesized cells at 50% starting utilization plus 5,409 um2 of macro
+# keep-outs give an 18,482 um2 core; with the die margins and rounding to
+# rows and sites, a die between these bounds keeps starting utilization
+# within about one point of 50%
+[[goal]]
+figure = "die_area_um2"
+min = 19300
+max = 19900
+
+# the block's boundary is a 2:1 rectangle, long edges north and south
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02
