@@ -7,6 +7,12 @@ define simulate
 timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) -nospecify $(3) > $(4) 2>&1
 endef
 
+# one bench run for a script that fills in the fields, on its own file list and cache: $(1) file list,
+# $(2) top, $(3) cache folder, $(4) plusargs
+define bench_run
+$(POPPY) sim -f $(1) --top $(2) --seed $(BENCH_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(3) $(4)
+endef
+
 # testbench runs, four-state, each must end with BENCH PASS:
 #   make bench                  every run of design.json
 #   make bench-resets           one run
