@@ -48,6 +48,7 @@ $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb ;
 -include flow/backend.mk
 include scripts/checks.mk
 include scripts/formal.mk
+include scripts/regs_faults.mk
 
 # floorplan and scan targets, on the last placed stage
 CHECK_DEF ?= $(RESULTS_DIR)/6_detail.def

@@ -55,7 +55,7 @@ output_ns = [0.0, 0.444]
 
 [[mutants.keep]]
 module = "dpd_regs"
-reason = "tool: after Yosys flattens it, Verilator runs the shadow bank's gated clock a delta after the gated decode registers that feed it, and loses APB writes to coefficients 1 and up; the module passes as written"
+reason = "tool: the mutant run flattens the design through the slang reader, which writes the shadow bank's write coefficients[10*index +: 10] as an 80-bit select that starts below bit 0; Verilator evaluates such a partly out-of-range select wrongly and loses every write to coefficients 1 and up, with no mutant on (make verilator-case shows it in a small case); the module passes as written, and make regs-faults, 24 faults planted in it as written and run in the simulator, stands in"
 
 [[coverage.exclude]]
 module = "dpd_regs"

@@ -2554,6 +2554,15 @@ module dpd_tb;
     model_clk_reset();
     model_pclk_reset();
 
+    // CTRL.LOOP with apb_pstrb[1] alone, GLITCH_EN with apb_pstrb[0] alone
+    write_ok(CTRL_ADDR, 32'h105, "CTRL", 4'b0001);
+    read_expect(CTRL_ADDR, 32'h5, "CTRL after strobe 0001 with LOOP");
+    write_ok(CTRL_ADDR, 32'h10A, "CTRL", 4'b0010);
+    read_expect(CTRL_ADDR, 32'h105, "CTRL after strobe 0010 with LOOP");
+    write_ok(CTRL_ADDR, 32'h0, "CTRL");
+    read_expect(CTRL_ADDR, 32'h0, "CTRL");
+    check_status(S_IDLE, "after LOOP set in IDLE");
+
     // coefficients: ten bits, sign-extended, byte strobes
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < 2 * depth; k++) begin
@@ -2584,6 +2593,14 @@ module dpd_tb;
       if (err) fail("CMD write with no strobes refused");
     end
     check_coefs("after COMMIT with no strobes");
+    begin
+      bit err;
+      apb_write(CMD_ADDR, CMD_START | CMD_COMMIT, 4'b1110, err);
+      if (err) fail("CMD write without apb_pstrb[0] refused");
+    end
+    wait_clk(20);
+    check_status(S_IDLE, "after START without apb_pstrb[0]");
+    check_coefs("after COMMIT without apb_pstrb[0]");
     commit();
     check_coefs("after COMMIT");
     for (int p = 0; p < 4; p++) begin
@@ -2664,6 +2681,17 @@ module dpd_tb;
     read_expect(TBL_DATA_ADDR, {16'd0, value[15:0]}, "TBL_DATA at the last field");
     model_tbl_addr = '0;
 
+    // with the lane idle the port's own read answers in access cycle 1, after a TBL_LIMIT of 0
+    write_reg(TBL_LIMIT_ADDR, 32'd0);
+    write_reg(TBL_ADDR_ADDR, 32'h7FF);
+    read_refused(TBL_DATA_ADDR, "TBL_DATA with TBL_LIMIT 0 and the lane idle");
+    read_expect(TBL_ADDR_ADDR, 32'h7FF, "TBL_ADDR after a read that ran out");
+    write_reg(TBL_LIMIT_ADDR, 32'd1);
+    read_expect(TBL_DATA_ADDR, {16'd0, value[15:0]}, "TBL_DATA with TBL_LIMIT 1 and the lane idle");
+    read_expect(TBL_ADDR_ADDR, 32'h0, "TBL_ADDR after a read at TBL_LIMIT 1");
+    model_tbl_addr = '0;
+    write_reg(TBL_LIMIT_ADDR, 32'h1000);
+
     // capture words
     write_reg(CAP_ADDR_ADDR, {2'd0, 1'b1, 8'd254});
     begin
@@ -2730,6 +2758,12 @@ module dpd_tb;
     write_cmd(CMD_START, 1'b0);
     write_cmd(CMD_COMMIT, 1'b0);
     check_coefs("after a refused COMMIT");
+    begin
+      bit err;
+      apb_write(CMD_ADDR, CMD_START | CMD_COMMIT, 4'b1110, err);
+      if (err) fail("CMD write without apb_pstrb[0] refused while not idle");
+    end
+    check_status(S_WAIT, "after START without apb_pstrb[0] while not idle");
     write_ctrl(32'h105);
     read_expect(CTRL_ADDR, 32'h105, "CTRL written while not idle");
     write_ok(WHITEN_ADDR, rand32(), "WHITEN_COEF0 while not idle");
