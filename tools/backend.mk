@@ -7,3 +7,6 @@ export SETUP_REPAIR_TOOL_ARGS = -few_cells
 
 # hold repair pads only the ends that miss the margin, not those that meet it narrowly
 export HOLD_REPAIR_TOOL_ARGS = -hold_missed_only
+
+# hand-off views: inputs of a gate that carry one signal are timed one by one, as sign-off times them
+export VIEWS_TOOL_HOOK = tools/views.tcl
