@@ -49,6 +49,7 @@ $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb ;
 include scripts/checks.mk
 include scripts/formal.mk
 include scripts/regs_faults.mk
+include scripts/paths.mk
 
 # floorplan and scan targets, on the last placed stage
 CHECK_DEF ?= $(RESULTS_DIR)/6_detail.def
@@ -175,3 +176,5 @@ signoff:
 	  echo "=== summary"; \
 	  echo "$$summary" | tr '|' '\n'; \
 	  exit $$failed
+
+include flow/views.mk

@@ -54,12 +54,43 @@ proc chain_loads {net} {
   return $found
 }
 
+# clock port of a flop: up through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     dict set flops [$inst getName] 0
   }
 }
+set description {}
 
 set failures 0
 set chains 0
@@ -73,6 +104,8 @@ while {[set start [$block findBTerm "$::env(SCAN_IN)\[$chains\]"]] ne "NULL"} {
   set first ""
   set last ""
   set end "an open net"
+  set members {}
+  set clocks {}
   while {$net ne "NULL"} {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
@@ -92,6 +125,8 @@ while {[set start [$block findBTerm "$::env(SCAN_IN)\[$chains\]"]] ne "NULL"} {
       break
     }
     dict set flops $name [expr {$chain + 1}]
+    lappend members [list [plain $name] [expr {$inversions % 2}]]
+    dict set clocks [clock_port $object] 1
     incr length
     incr inversions
     if {$first eq ""} {
@@ -111,6 +146,12 @@ while {[set start [$block findBTerm "$::env(SCAN_IN)\[$chains\]"]] ne "NULL"} {
     puts "ok   chain $chain length $length, [expr {$invert ? "inverting" : "not inverting"}], first $first, last $last"
   }
   lappend args +length_$chain=$length +invert_$chain=$invert
+  set clock [join [dict keys $clocks] ,]
+  if {[dict size $clocks] != 1 || $clock eq ""} {
+    puts "FAIL chain $chain is clocked from '$clock', not from one clock port"
+    incr failures
+  }
+  lappend description [list $chain $clock $length $invert $members]
 }
 
 set stray [llength [lsearch -all [dict values $flops] 0]]
@@ -122,6 +163,26 @@ if {$stray} {
 if {$chains == 0} {
   puts "FAIL no port $::env(SCAN_IN)\[0\]"
   incr failures
+}
+
+# chain description: one line a chain, then its flops from scan input to scan output, each with the
+# polarity of the scan input's bit that it holds
+if {[info exists ::env(SCAN_DESCRIPTION)]} {
+  set channel [open $::env(SCAN_DESCRIPTION) w]
+  puts $channel "design $::env(DESIGN_NAME)"
+  puts $channel "shift $::env(SCAN_ENABLE) 1"
+  puts $channel "chains $chains"
+  foreach entry $description {
+    lassign $entry chain clock length invert members
+    puts $channel "chain $chain in $::env(SCAN_IN)\[$chain\] out $::env(SCAN_OUT)\[$chain\] clock $clock length $length invert $invert"
+    set position 0
+    foreach member $members {
+      lassign $member name polarity
+      puts $channel "flop $chain $position $name [expr {$polarity ? "inverted" : "true"}]"
+      incr position
+    }
+  }
+  close $channel
 }
 
 set channel [open $plusargs_file w]

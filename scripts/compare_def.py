@@ -1,0 +1,483 @@
+#!/usr/bin/env python3
+"""Compare the outline, pins, memory macros and power grid of two DEF files."""
+
+import argparse
+import collections
+import sys
+from fractions import Fraction
+
+MACROS = ("fakeram7_256x32", "fakeregfile_128x64")
+SUPPLIES = ("VDD", "VSS")
+PLACEMENTS = ("PLACED", "FIXED", "COVER", "FIRM", "UNPLACED")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def statements(lines, path, section):
+    """Split a section's lines into statements of tokens, each ending at ';'."""
+    tokens = []
+    for number, line in lines:
+        for token in line.split():
+            if token == ";":
+                if tokens:
+                    yield number, tokens
+                tokens = []
+            elif token.endswith(";"):
+                tokens.append(token[:-1])
+                yield number, tokens
+                tokens = []
+            else:
+                tokens.append(token)
+    if tokens:
+        raise Unreadable(f"{path}: {section} ends inside a statement")
+
+
+def read_sections(path, wanted):
+    """Header lines and the lines of each wanted section, with their line numbers."""
+    header = []
+    sections = {}
+    current = None
+    expected = {}
+    try:
+        with open(path, errors="strict") as definition:
+            for number, line in enumerate(definition, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if current is not None:
+                    if words[:2] == ["END", current]:
+                        current = None
+                    else:
+                        sections[current].append((number, line))
+                    continue
+                if words[0] in wanted and len(words) == 3 and words[2] == ";":
+                    current = words[0]
+                    if current in sections:
+                        raise Unreadable(f"{path}:{number}: second {current} section")
+                    sections[current] = []
+                    try:
+                        expected[current] = int(words[1])
+                    except ValueError:
+                        raise Unreadable(f"{path}:{number}: bad count in '{line.strip()}'")
+                elif words[0] in ("UNITS", "DIEAREA", "ROW", "DESIGN"):
+                    header.append((number, line))
+                elif words[0] == "END" and len(words) > 1 and words[1] == "DESIGN":
+                    break
+    except (OSError, UnicodeDecodeError) as error:
+        raise Unreadable(f"{path}: {error}")
+    if current is not None:
+        raise Unreadable(f"{path}: no END {current}")
+    for section in wanted:
+        sections.setdefault(section, [])
+        expected.setdefault(section, 0)
+    return header, sections, expected
+
+
+class Reader:
+    def __init__(self, path):
+        self.path = path
+        self.units = None
+
+    def fail(self, number, message):
+        raise Unreadable(f"{self.path}:{number}: {message}")
+
+    def length(self, number, text):
+        try:
+            return Fraction(int(text), self.units)
+        except ValueError:
+            self.fail(number, f"'{text}' is no whole number")
+
+    def point(self, number, tokens, index, previous=None):
+        """A point '( x y )' at tokens[index]; '*' repeats the previous point's coordinate."""
+        if tokens[index:index + 1] != ["("] or len(tokens) < index + 4 or tokens[index + 3] != ")":
+            self.fail(number, f"expected a point at '{' '.join(tokens[index:index + 4])}'")
+        values = []
+        for axis, text in enumerate(tokens[index + 1:index + 3]):
+            if text == "*":
+                if previous is None:
+                    self.fail(number, "'*' in the first point")
+                values.append(previous[axis])
+            else:
+                values.append(self.length(number, text))
+        return tuple(values), index + 4
+
+    def header(self, lines):
+        die = None
+        rows = []
+        for number, line in lines:
+            words = line.replace(";", " ; ").split()
+            if words[0] == "UNITS":
+                if words[1:3] != ["DISTANCE", "MICRONS"] or len(words) < 4:
+                    self.fail(number, f"unreadable UNITS: {line.strip()}")
+                self.units = int(words[3])
+        if self.units is None:
+            raise Unreadable(f"{self.path}: no UNITS")
+        for number, line in lines:
+            words = line.replace(";", " ; ").split()
+            if words[0] == "DIEAREA":
+                points = []
+                index = 1
+                while index < len(words) and words[index] == "(":
+                    point, index = self.point(number, words, index, points[-1] if points else None)
+                    points.append(point)
+                if words[index:] != [";"] or len(points) < 2:
+                    self.fail(number, f"unreadable DIEAREA: {line.strip()}")
+                die = tuple(points)
+            elif words[0] == "ROW":
+                if len(words) < 7 or words[-1] != ";":
+                    self.fail(number, f"unreadable ROW: {line.strip()}")
+                x, y = self.length(number, words[3]), self.length(number, words[4])
+                count_x = count_y = 1
+                step_x = step_y = Fraction(0)
+                rest = words[6:-1]
+                if rest[:1] == ["DO"]:
+                    if len(rest) < 4 or rest[2] != "BY":
+                        self.fail(number, f"unreadable ROW: {line.strip()}")
+                    count_x, count_y = int(rest[1]), int(rest[3])
+                    if rest[4:5] == ["STEP"]:
+                        step_x, step_y = self.length(number, rest[5]), self.length(number, rest[6])
+                rows.append((x, y, x + count_x * step_x, y + (count_y - 1) * step_y))
+        if die is None:
+            raise Unreadable(f"{self.path}: no DIEAREA")
+        if not rows:
+            raise Unreadable(f"{self.path}: no ROW")
+        core = (min(row[0] for row in rows), min(row[1] for row in rows),
+                max(row[2] for row in rows), max(row[3] for row in rows))
+        return die, core, len(rows)
+
+    def pins(self, lines, expected):
+        pins = {}
+        for number, tokens in statements(lines, self.path, "PINS"):
+            if tokens[0] != "-" or len(tokens) < 2:
+                self.fail(number, f"unreadable pin: {' '.join(tokens[:6])}")
+            name = tokens[1]
+            attributes = {}
+            ports = []
+            port = None
+            index = 2
+            while index < len(tokens):
+                if tokens[index] != "+":
+                    self.fail(number, f"pin {name}: unexpected '{tokens[index]}'")
+                keyword = tokens[index + 1] if index + 1 < len(tokens) else ""
+                index += 2
+                if keyword == "PORT":
+                    port = {"shapes": [], "place": None}
+                    ports.append(port)
+                elif keyword in ("LAYER", "POLYGON", "VIA"):
+                    if port is None:
+                        port = {"shapes": [], "place": None}
+                        ports.append(port)
+                    start = index
+                    while index < len(tokens) and tokens[index] != "+":
+                        index += 1
+                    port["shapes"].append(self.shape(number, name, keyword, tokens[start:index]))
+                elif keyword in PLACEMENTS:
+                    if port is None:
+                        port = {"shapes": [], "place": None}
+                        ports.append(port)
+                    if keyword == "UNPLACED":
+                        port["place"] = (keyword,)
+                    else:
+                        point, index = self.point(number, tokens, index)
+                        if index >= len(tokens):
+                            self.fail(number, f"pin {name}: no orientation")
+                        port["place"] = (keyword, point, tokens[index])
+                        index += 1
+                elif keyword:
+                    start = index
+                    while index < len(tokens) and tokens[index] != "+":
+                        index += 1
+                    attributes[keyword] = " ".join(tokens[start:index])
+                else:
+                    self.fail(number, f"pin {name}: '+' without a keyword")
+            if name in pins:
+                self.fail(number, f"pin {name} listed twice")
+            pins[name] = {
+                "direction": attributes.get("DIRECTION", ""),
+                "ports": sorted((tuple(sorted(port["shapes"])), port["place"] or ("none",)) for port in ports),
+            }
+        if len(pins) != expected:
+            raise Unreadable(f"{self.path}: PINS announces {expected} pins and holds {len(pins)}")
+        return pins
+
+    def shape(self, number, name, keyword, tokens):
+        layer = tokens[0] if tokens else ""
+        index = 1
+        extra = []
+        while index < len(tokens) and tokens[index] != "(":
+            extra.append(tokens[index])
+            index += 1
+        points = []
+        while index < len(tokens):
+            point, index = self.point(number, tokens, index, points[-1] if points else None)
+            points.append(point)
+        if not layer or not points:
+            self.fail(number, f"pin {name}: unreadable {keyword} {' '.join(tokens)}")
+        return (keyword, layer, tuple(extra), tuple(points))
+
+    def components(self, lines, expected):
+        macros = {}
+        count = 0
+        for number, tokens in statements(lines, self.path, "COMPONENTS"):
+            if tokens[0] != "-" or len(tokens) < 3:
+                self.fail(number, f"unreadable component: {' '.join(tokens[:6])}")
+            count += 1
+            name, master = tokens[1], tokens[2]
+            if master not in MACROS:
+                continue
+            place = None
+            index = 3
+            while index < len(tokens):
+                if tokens[index] != "+" or index + 1 >= len(tokens):
+                    self.fail(number, f"component {name}: unexpected '{tokens[index]}'")
+                keyword = tokens[index + 1]
+                index += 2
+                if keyword in PLACEMENTS:
+                    if keyword == "UNPLACED":
+                        place = (keyword, None, None)
+                    else:
+                        point, index = self.point(number, tokens, index)
+                        if index >= len(tokens):
+                            self.fail(number, f"component {name}: no orientation")
+                        place = (keyword, point, tokens[index])
+                        index += 1
+                else:
+                    while index < len(tokens) and tokens[index] != "+":
+                        index += 1
+            if place is None:
+                self.fail(number, f"macro {name} has no placement")
+            macros[name] = (master,) + place
+        if count != expected:
+            raise Unreadable(f"{self.path}: COMPONENTS announces {expected} components and holds {count}")
+        return macros
+
+    def special_nets(self, lines, expected):
+        nets = {}
+        count = 0
+        for number, tokens in statements(lines, self.path, "SPECIALNETS"):
+            if tokens[0] != "-" or len(tokens) < 2:
+                self.fail(number, f"unreadable special net: {' '.join(tokens[:6])}")
+            count += 1
+            name = tokens[1]
+            if name not in SUPPLIES:
+                continue
+            connections = []
+            index = 2
+            while index < len(tokens) and tokens[index] == "(":
+                end = tokens.index(")", index) if ")" in tokens[index:] else -1
+                if end < 0:
+                    self.fail(number, f"special net {name}: open connection")
+                connections.append(" ".join(tokens[index + 1:end]))
+                index = end + 1
+            attributes = []
+            wires = collections.Counter()
+            while index < len(tokens):
+                if tokens[index] != "+" or index + 1 >= len(tokens):
+                    self.fail(number, f"special net {name}: unexpected '{tokens[index]}'")
+                keyword = tokens[index + 1]
+                index += 2
+                start = index
+                if keyword in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                    while index < len(tokens) and not (tokens[index] == "+" and tokens[index + 1:index + 2] != ["SHAPE"]
+                                                       and tokens[index + 1:index + 2] != ["STYLE"]
+                                                       and tokens[index + 1:index + 2] != ["MASK"]):
+                        index += 1
+                    for wire in self.wiring(number, name, keyword, tokens[start:index]):
+                        wires[wire] += 1
+                elif keyword in ("RECT", "POLYGON"):
+                    while index < len(tokens) and tokens[index] != "+":
+                        index += 1
+                    body = tokens[start:index]
+                    points = []
+                    at = 1
+                    while at < len(body) and body[at] != "(":
+                        at += 1
+                    extra = tuple(body[1:at])
+                    while at < len(body):
+                        point, at = self.point(number, body, at, points[-1] if points else None)
+                        points.append(point)
+                    if not body or not points:
+                        self.fail(number, f"special net {name}: unreadable {keyword}")
+                    wires[(keyword, body[0], extra, tuple(points))] += 1
+                else:
+                    while index < len(tokens) and tokens[index] != "+":
+                        index += 1
+                    attributes.append(" ".join([keyword] + tokens[start:index]))
+            nets[name] = {"connections": sorted(connections), "attributes": sorted(attributes), "wires": wires}
+        if count != expected:
+            raise Unreadable(f"{self.path}: SPECIALNETS announces {expected} nets and holds {count}")
+        return nets
+
+    def wiring(self, number, name, kind, tokens):
+        """Each segment of a routed special wiring: layer, width, shape and the rest, '*' resolved."""
+        segments = []
+        current = []
+        for token in tokens:
+            if token == "NEW":
+                segments.append(current)
+                current = []
+            else:
+                current.append(token)
+        segments.append(current)
+        if kind == "SHIELD" and segments[0]:
+            segments[0] = segments[0][1:]
+        found = []
+        for segment in segments:
+            if len(segment) < 2:
+                self.fail(number, f"special net {name}: unreadable segment '{' '.join(segment)}'")
+            layer = segment[0]
+            width = self.length(number, segment[1])
+            options = []
+            index = 2
+            while index < len(segment) and segment[index] == "+":
+                if index + 2 >= len(segment):
+                    self.fail(number, f"special net {name}: unreadable segment option")
+                options.append((segment[index + 1], segment[index + 2]))
+                index += 3
+            path = []
+            previous = None
+            while index < len(segment):
+                token = segment[index]
+                if token == "(":
+                    point, index = self.point(number, segment, index, previous)
+                    previous = point
+                    path.append(point)
+                elif token == "DO":
+                    if index + 6 >= len(segment) or segment[index + 2] != "BY" or segment[index + 4] != "STEP":
+                        self.fail(number, f"special net {name}: unreadable via array")
+                    path.append(("array", int(segment[index + 1]), int(segment[index + 3]),
+                                 self.length(number, segment[index + 5]), self.length(number, segment[index + 6])))
+                    index += 7
+                elif token in ("MASK",):
+                    path.append(("mask", segment[index + 1]))
+                    index += 2
+                elif token[0].isalpha() or token[0] == "_":
+                    path.append(("via", token))
+                    index += 1
+                    if index < len(segment) and segment[index] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                        path.append(("orient", segment[index]))
+                        index += 1
+                else:
+                    self.fail(number, f"special net {name}: unexpected '{token}'")
+            if not path:
+                self.fail(number, f"special net {name}: segment without points")
+            found.append((kind, layer, width, tuple(sorted(options)), tuple(path)))
+        return found
+
+
+def read_def(path):
+    reader = Reader(path)
+    header, sections, expected = read_sections(path, ("PINS", "COMPONENTS", "SPECIALNETS"))
+    die, core, rows = reader.header(header)
+    return {
+        "units": reader.units,
+        "die": die,
+        "core": core,
+        "rows": rows,
+        "pins": reader.pins(sections["PINS"], expected["PINS"]),
+        "macros": reader.components(sections["COMPONENTS"], expected["COMPONENTS"]),
+        "supplies": reader.special_nets(sections["SPECIALNETS"], expected["SPECIALNETS"]),
+    }
+
+
+def text(value):
+    """Lengths in microns, everything else as it stands."""
+    if isinstance(value, Fraction):
+        return f"{float(value):g}"
+    if isinstance(value, tuple):
+        inner = " ".join(text(item) for item in value)
+        return f"({inner})"
+    return str(value)
+
+
+def compare(a, b):
+    differences = []
+
+    def differ(what, left, right):
+        differences.append(f"{what}: {text(left)} in A, {text(right)} in B")
+
+    if a["die"] != b["die"]:
+        differ("die area", a["die"], b["die"])
+    if a["core"] != b["core"]:
+        differ("core (extent of the rows)", a["core"], b["core"])
+    if a["rows"] != b["rows"]:
+        differ("row count", a["rows"], b["rows"])
+
+    for name in sorted(set(a["pins"]) | set(b["pins"])):
+        left, right = a["pins"].get(name), b["pins"].get(name)
+        if left is None or right is None:
+            differences.append(f"pin {name}: only in {'B' if left is None else 'A'}")
+            continue
+        if left["direction"] != right["direction"]:
+            differ(f"pin {name} direction", left["direction"], right["direction"])
+        if left["ports"] != right["ports"]:
+            shapes = [sorted(port[0] for port in side["ports"]) for side in (left, right)]
+            places = [sorted(port[1] for port in side["ports"]) for side in (left, right)]
+            if shapes[0] != shapes[1]:
+                differ(f"pin {name} shapes", tuple(shapes[0]), tuple(shapes[1]))
+            if places[0] != places[1]:
+                differ(f"pin {name} placement", tuple(places[0]), tuple(places[1]))
+            if shapes[0] == shapes[1] and places[0] == places[1]:
+                differences.append(f"pin {name}: its shapes sit under other placements")
+
+    for name in sorted(set(a["macros"]) | set(b["macros"])):
+        left, right = a["macros"].get(name), b["macros"].get(name)
+        if left is None or right is None:
+            differences.append(f"macro {name}: only in {'B' if left is None else 'A'}")
+            continue
+        for label, index in (("master", 0), ("status", 1), ("location", 2), ("orientation", 3)):
+            if left[index] != right[index]:
+                differ(f"macro {name} {label}", left[index], right[index])
+
+    for name in SUPPLIES:
+        left, right = a["supplies"].get(name), b["supplies"].get(name)
+        if left is None or right is None:
+            if left is not right:
+                differences.append(f"supply net {name}: only in {'B' if left is None else 'A'}")
+            continue
+        if left["connections"] != right["connections"]:
+            differ(f"supply net {name} connections", tuple(left["connections"]), tuple(right["connections"]))
+        if left["attributes"] != right["attributes"]:
+            differ(f"supply net {name} attributes", tuple(left["attributes"]), tuple(right["attributes"]))
+        only_a = left["wires"] - right["wires"]
+        only_b = right["wires"] - left["wires"]
+        for wires, side in ((only_a, "A"), (only_b, "B")):
+            for wire, count in sorted(wires.items(), key=lambda item: text(item[0])):
+                kind, layer, *rest = wire
+                times = f" ({count} times)" if count > 1 else ""
+                differences.append(f"supply net {name}: wire only in {side}{times}: {kind} {layer} {text(tuple(rest))}")
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description=__doc__,
+        epilog="Exit 0 when they agree, 1 on any difference, 2 when a file can't be read or a line in a "
+               "section that is compared can't be parsed.")
+    parser.add_argument("def_a")
+    parser.add_argument("def_b")
+    arguments = parser.parse_args()
+    try:
+        a = read_def(arguments.def_a)
+        b = read_def(arguments.def_b)
+    except Unreadable as error:
+        print(f"ERROR {error}")
+        return 2
+    if a["units"] != b["units"]:
+        print(f"note: A has {a['units']} and B {b['units']} units a micron; lengths are compared in microns")
+    differences = compare(a, b)
+    for line in differences:
+        print(f"DIFF {line}")
+    counts = (f"{len(a['pins'])} pins, {len(a['macros'])} macros, "
+              f"{sum(sum(net['wires'].values()) for net in a['supplies'].values())} supply wires")
+    if differences:
+        print(f"def compare: {len(differences)} differences between {arguments.def_a} and {arguments.def_b}")
+        return 1
+    print(f"def compare: {arguments.def_a} and {arguments.def_b} agree ({counts})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
