@@ -18,14 +18,14 @@ SCRIPT_3_scan = flow/scan.tcl
 SCRIPT_4_place = flow/place.tcl
 SCRIPT_5_stitch = flow/stitch.tcl
 SCRIPT_6_detail = flow/detail.tcl
-INPUT_1_floorplan = $(NETLIST)
+INPUT_1_floorplan = $(NETLIST) flow/labels.tcl
 INPUT_2_grid = $(RESULTS_DIR)/1_floorplan.odb
 INPUT_3_scan = $(RESULTS_DIR)/2_grid.odb
 INPUT_4_place = $(RESULTS_DIR)/3_scan.odb $(SDC_FILE)
 INPUT_5_stitch = $(RESULTS_DIR)/4_place.odb
 INPUT_6_detail = $(RESULTS_DIR)/5_stitch.odb $(SDC_FILE)
 
-.PHONY: floorplan grid scan place stitch detail layout check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: floorplan grid scan place stitch detail layout check-floorplan check-floorplan-bad check-outline-bad check-flow-bad \
   check-constraints-bad check-macros-bad check-supplies-bad early pictures clean-layout
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
 grid: $(RESULTS_DIR)/2_grid.odb
@@ -48,8 +48,8 @@ $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb ;
 -include flow/backend.mk
 include scripts/checks.mk
 include scripts/formal.mk
-include scripts/regs_faults.mk
 include scripts/paths.mk
+include scripts/regs_faults.mk
 
 # floorplan and scan targets, on the last placed stage
 CHECK_DEF ?= $(RESULTS_DIR)/6_detail.def
@@ -66,6 +66,20 @@ check-floorplan-bad:
 	    echo "bad floorplan rejected"; \
 	  else \
 	    echo "bad floorplan not rejected (exit $$status)"; exit 1; \
+	  fi
+
+# the outline check must reject the 1.895:1 die of the first sign-off, with the layout unchanged inside it
+OLD_DIE = 192348 101520
+check-outline-bad: $(CHECK_DEF)
+	@mkdir -p $(REPORTS_DIR)
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( $(OLD_DIE) ) ;/' $(CHECK_DEF) > $(REPORTS_DIR)/outline_bad.def
+	@CHECK_DEF=$(REPORTS_DIR)/outline_bad.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(REPORTS_DIR)/outline_bad.txt 2>&1; status=$$?; \
+	  grep '^FAIL die' $(REPORTS_DIR)/outline_bad.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL die width over height is 1.895' $(REPORTS_DIR)/outline_bad.txt; then \
+	    echo "old outline rejected"; \
+	  else \
+	    echo "old outline not rejected (exit $$status)"; exit 1; \
 	  fi
 
 # the flow's own guards: each case breaks one checkpoint or constraint, and the stage after it must stop
@@ -135,9 +149,9 @@ clean-layout:
 SIGNOFF_CONFIG = signoff/dpd.toml
 SIGNOFF_OUT = build/signoff/dpd
 SIGNOFF_LOGS = $(CHECKS_DIR)/signoff
-SIGNOFF_BUILD = synth detail cts route eco finish gds
+SIGNOFF_BUILD = synth detail cts route eco finish gds power-sources
 OWN_CHECKS = scan-shift:NETLIST=$(FINAL_NETLIST) xprop:NETLIST=$(FINAL_NETLIST) vt-share:DEF=$(FINAL_DEF) \
-  check-floorplan clock-report
+  check-floorplan:CHECK_DEF=$(FINAL_DEF) check-outline-bad clock-report worst-paths
 
 .PHONY: signoff
 signoff:

@@ -122,8 +122,68 @@ running.
 Supplies
 --------
 
-The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, which run
-vertically over the whole core. The top connects them from M8. The
-static drop inside the block is held to its share of the 3% limit, and the
-SRAM power in every figure is the estimate of 4 mW a table and 3 mW a
-capture macro.
+The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, 0.544 µm
+wide, one of each net every 5.4 µm (``VSS`` centred 1.38 µm and ``VDD``
+4.08 µm east of the die's west edge, then every 5.4 µm), which run
+vertically over the whole core. The block assumes the following grid from the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of each net
+     - place
+   * - M8
+     - horizontal
+     - 1.6 µm
+     - 10.8 µm
+     - ``VSS`` centred 2.7 µm and ``VDD`` 8.1 µm above the die's south
+       edge, then every 10.8 µm
+   * - M9
+     - vertical
+     - 1.6 µm
+     - at most 21.6 µm
+     - to the bumps, with vias to every M8 strap of its net
+
+A V7 array joins each M8 strap to every M7 strap of its net that it
+crosses, and nowhere else does current enter the block. The block's share
+of the 3% static-drop limit is 1.5% (10.5 mV) from those crossings down to
+the cells, and the top's M8, M9 and bumps must keep within the other 1.5%.
+Sign-off measures the block with its feed points at the crossings
+(signoff/dpd.sources.toml, generated from the final DEF by
+scripts/power_sources.py). The SRAM power in every figure is the estimate
+of 4 mW a table and 3 mW a capture macro, so the drop is an estimate.
+
+Spare cells
+-----------
+
+Forty kits of spare cells stand in the layout for metal-only ECOs, 480
+cells in all (about 1% of the placed cells, and counted in that figure).
+A kit holds two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``,
+an ``AOI21x1``, an ``OAI21x1``, an ``AO22x1`` and an ``SDFHx1``, all RVT,
+and a ``TIELOx1`` that holds every gate input low. The library has no
+two-input multiplexer, and the ``AO22x1`` with an inverter makes one.
+The gates are ``dont_touch`` and their outputs are open. The flop's clock
+is on ``clk`` through the clock tree, its data input is tied low and it
+sits in a scan chain like any other register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - kits
+     - cells
+   * - lane columns 0, 1 and 2
+     - 7 each
+     - 84 each
+   * - lane column 3, with 2 kits at its edge beside the pass-through fence
+     - 9
+     - 108
+   * - east strip, with 2 kits at its edge beside the pass-through fence
+     - 10
+     - 120
+
+Instance names are ``spare_REGION_N_K_CELL``, and the layout flow writes
+each kit's place to its spares report.

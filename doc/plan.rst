@@ -153,6 +153,106 @@ samples are dropped, and the next 512 are r(0) to r(511). D is ``DELAY``
 [15:0] and sample 2k+1 in bits [31:16] of word k, in the pair's code macro
 and residue macro.
 
+Whitening filter (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the final revision ``dpd_final``, a four-tap FIR filter whitens the residues between the capture read and the
+correlator. One filter is shared by the pairs and works on the pair that the
+engine is correlating. The table update takes the residues unfiltered.
+
+With the captured residues r(0) to r(511) of the pair, r(n) = 0 for n < 0,
+and the whitening coefficients w0 to w3:
+
+  v(n) = w0 · r(n) + w1 · r(n−1) + w2 · r(n−2) + w3 · r(n−3)
+
+  s(n) = sat16(rnd(v(n), 8))
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - note
+   * - r(n)
+     - 16
+     - captured residue
+   * - w0 to w3
+     - 10
+     - ``WHITEN_COEF0`` to ``WHITEN_COEF3``
+   * - w_j · r(n−j)
+     - 26
+     - exact
+   * - v(n)
+     - 28
+     - exact, within ±2^26
+   * - rnd(v(n), 8)
+     - 20
+     - (v + 2^7) >> 8, arithmetic shift, halves rounded up
+   * - s(n)
+     - 16
+     - saturated to [−32768, 32767]
+
+A coefficient step is a gain of 1/256, and 511 gives a gain just below 2.
+s(n) can saturate only when the magnitudes of w0 to w3 add up to 256 or
+more. The unit tap, w0 = 256 with w1 = w2 = w3 = 0, gives s(n) = r(n) for
+every residue. It is the reset setting, so after reset the block adapts
+exactly as the base revision.
+
+The filter's history is cleared when the engine starts the correlation of
+each pair, so no residue of one pair reaches another's, and the first three
+outputs take zeros for the residues before r(0), for example
+s(1) = sat16(rnd(w0 · r(1) + w1 · r(0), 8)). The residues r(0) to r(M−2),
+which the correlation leaves out, still enter the filter's history. At
+M = 4 every correlated s(n) therefore has its full history from the
+capture, while at M = 2 and M = 3 the first correlated outputs take zeros
+for the missing residues.
+
+The correlation takes s(n) in place of r(n):
+
+  C(k) = Σ over n = M−1 to 511 of s(n) · b(k)(n)
+
+Since s(n) stays within the range of r(n), 41 bits still hold C(k). The
+filter looks back only, so the capture's end rules stand: correlations use
+n = M−1 to 511, and table updates n = 1 to 508 with the unfiltered r(n).
+
+The taps shape the gradient of the coefficient loop. Taps whose response
+turns the sign of the residue's correlation with the basis terms make the
+coefficients move away from their optimum, so software must choose them
+for the echo path at hand. The unit tap keeps the base revision's
+convergence.
+
+The filter adds no cycle to the engine. Its three registers take the place
+of the three-cycle delay that lined the residue up with the cube term, so
+CORRELATE takes as many cycles as in the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the residue
+     - register at its end
+   * - 1
+     - the taps r(n) to r(n−3), shifted by each residue that the engine
+       takes, cleared at the start of each pair's correlation
+   * - 2
+     - the radix-4 partial products of the four products and the rounding
+       constant, compressed to four rows
+   * - 3
+     - s(n), after the compression to two rows, the carry-propagate add,
+       the shift and the saturation
+   * - 4
+     - the residue as the correlators take it, as in the base revision
+
+The coefficients' radix-4 digits are registered at the start of each
+pair's correlation, which is safe because the coefficients are locked for
+the whole round. This keeps the coefficient registers and the digits'
+recoding out of stage 2, which then holds the partial products and five
+levels of full adders.
+
+All-zero taps make every s(n) zero, so every C(k) is zero and the
+coefficients stay as they are, while the tables still adapt from the
+unfiltered residues. Software written for the base revision must therefore
+leave the offsets 0x040 to 0x04C alone or write the unit tap.
+
 Correlation
 ~~~~~~~~~~~
 
@@ -225,6 +325,10 @@ Structure
    * - ``dpd_adapt``
      - 1
      - correlator, coefficient update and table read-modify-write
+   * - ``dpd_whiten``
+     - 1, final revision only
+     - residue whitening filter inside ``dpd_adapt``, and its coefficient
+       digits
    * - ``dpd_seq``
      - 1
      - round sequencer and freeze handshake
@@ -290,8 +394,12 @@ macros and their keep-outs, and it is 50%:
 
   core area = macro keep-out area + 2 × synthesized standard-cell area
 
-The core is a 2:1 rectangle with its long edges north and south, rounded
-to whole rows and sites.
+The die is a 2:1 rectangle with its long edges north and south, since the
+PHY's top places it once per port by its boundary. The die margins are
+1.08 µm east and west and 2.16 µm north and south, so a core of height h
+has a width of 2h + 6.48 µm. The height is the root of that area
+equation, rounded up to whole rows, and the width is rounded to whole
+sites.
 
 .. list-table::
    :header-rows: 1
@@ -304,31 +412,38 @@ to whole rows and sites.
      - 5,409 µm²
    * - core area by the rule
      - 18,482 µm²
-   * - core, rounded to rows
-     - 190.19 × 97.20 µm
+   * - core, rounded to rows and sites
+     - 196.56 × 95.04 µm (44 rows)
+   * - starting utilization
+     - 49.3%
    * - die
-     - 192.35 × 101.52 µm
+     - 198.72 × 99.36 µm, 19,745 µm², 2.000:1
 
 The data flow sets the floorplan. Samples enter at the west edge, each
 lane runs from north to south in its own column, residues enter at the
 north edge and codes leave at the south edge.
 
-- Four lane columns, lane 0 westmost, each about 32.4 µm wide, hold their
+- Four lane columns, lane 0 westmost, each about 34 µm wide in proportion
+  to its pair's cells, hold their
   pair's two capture macros back to back at the north edge (pins
   outward, 118 nm apart, since their obstructions count as wide M4 and need
   72 nm) and the pair's table at the south edge, with its pins facing
   the lane. The pair's residue pins lie on the north edge above its
   capture macros and its DAC pins on the south edge beside its table, so
   the path from the table read to the DAC port stays inside the column.
-- An 8 µm channel east of lane 3 holds the pass-through's ``rx_in`` and
-  ``rx_out`` pins in bit order, and both register stages lie inside a
-  4.32 µm fence at its middle. The 320 flops fill the fence to about 40%,
-  and the rows beside it belong to lane 3 and the east strip.
+- An 8.64 µm stretch of the north and south edges east of lane 3 holds
+  the pass-through's ``rx_in`` and ``rx_out`` pins in bit order between
+  the M5 and M7 straps, and both register stages lie inside a 3.78 µm
+  fence at its middle. The 320 flops and their port buffers fill the
+  fence to about 56% once routed, and the rows beside it belong to lane 3
+  and the east strip.
 - The east strip, about 57.1 µm wide, holds the engine, the registers,
   the sequencer and the APB slave, with the APB, scan, ``pclk`` and
   ``presetn`` pins on the east edge and the ``frz_`` pins on the north
   edge. A band in it is kept free for the whitening filter of the final
-  revision, about 8% of the logic.
+  revision. The plan gave the filter about 8% of the logic, and its
+  synthesized cells came to 5.0% of the base's, so the band holds 5%. With
+  8% the lane columns reached 65 to 66% once routed.
 - Macros stand flush with the core edge, because short rows beside a
   macro get no taps, with a 2 µm halo on their other sides and at least
   5 µm of open rows on each pin side for hold buffers. They are R0 or MY,
@@ -338,13 +453,16 @@ north edge and codes leave at the south edge.
   add join the region of their nets.
 
 Every region is sized to stay at or below 65% placed density with the
-filter's cells counted in the east strip.
+filter's cells counted in the east strip. The floorplan check measures it
+after placement in CI and on the routed layout, without filler cells, in
+``make signoff``.
 
 Power grid
 ----------
 
 M1 and M2 rails, M5 and M7 vertical straps and M6 horizontal straps form
-the grid, which ends on M7. The M7 straps are the block's supply pins,
+the grid, which ends on M7. The M7 straps are 0.544 µm wide and the M5 and
+M6 straps 0.12 and 0.288 µm. The M7 straps are the block's supply pins,
 and M8 and M9 are left to the top. Macros connect from their M4 pins to
 M5 straps of their own.
 
@@ -355,6 +473,19 @@ About 140 mA flows in 0.018 mm² (40 mW of SRAM and about 60 mW of logic at
 every rail that close to a strap of its net, including rails cut short by
 a macro halo. At 10.8 µm the table at the west edge, fed only from the M7
 strap at its edge, dropped 6.7% in a trial, against the 3% limit.
+
+The top feeds the M7 straps from M8 straps across the block, one of each
+net every 10.8 µm, and only where they cross. The block takes half of the
+3% limit, 1.5% (10.5 mV) from those crossings down to the cells, and leaves
+the other half to the top's M8, M9 and bumps. Sign-off feeds the block at
+the crossings, and a goal holds its drop to 1.5%.
+
+Most of the current goes to the SRAMs, so the tables set the drop. With
+straps of 0.288 µm the table of lane 0, flush with the west edge, dropped
+1.59%, since one VDD strap crossed it and its M6 straps were fed from the
+east only. The other tables dropped 1.03%. Twice as wide, the M7 straps
+took it to 1.51%, and straps placed from 0.3 µm into the core put two
+straps of each net over it (runs/signoff-outline.rst).
 
 Timing budget
 -------------
@@ -373,6 +504,9 @@ RTL freeze
 
 The RTL of the base revision is frozen at commit 797c45f, at
 ``MEMORY_DEPTH`` = 4. The outline was fixed from its synthesized netlist by
-the 50% rule: core 190.188 × 97.2 µm, die 192.348 × 101.52 µm,
-die area 19,527 µm². A later change of the RTL needs a reason from a
+the 50% rule. The first outline (core 190.188 × 97.2 µm, die
+192.348 × 101.52 µm) was 2:1 at the core only. It was derived again at 2:1
+on the die, with the RTL unchanged: core 196.56 × 95.04 µm, die
+198.72 × 99.36 µm, die area 19,745 µm². This outline is frozen for the
+final revision too. A later change of the RTL needs a reason from a
 report, a review or a failing test, given in its commit.

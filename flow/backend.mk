@@ -27,7 +27,7 @@ export CLOCK_TRIM_THRESHOLDS = SL L R
 # repair
 # Hold repair before the detailed route pads only the ends that miss this margin. At 0 ps the tree took 1,300
 # hold buffers instead of 1,700, but the ECO then mended 112 ends instead of 33, and the routed skew at SS
-# came out at 44 ps instead of 31. The block keeps 8 ps of hold at FF after the ECO, since flat timing at a
+# came out at 44 ps instead of 31. The block keeps hold margin at FF after the ECO, since flat timing at a
 # top reads hold inside a block a few picoseconds worse than the block alone; raising this margin from 5 to
 # 10 ps cost about 400 more hold buffers, 0.3% of the cell area, and 6 ps of setup at SS.
 export HOLD_SLACK_MARGIN = 10
@@ -40,8 +40,10 @@ export ROUTE_SLACK_FLOOR = -44
 export ROUTE_END_ITERATION = 64
 
 # eco: endpoints under these slacks, and every electrical violation, are mended
+# At 8 ps the router's hold at the capture macros' data pins read 2.6 ps better than sign-off's (run g2), which
+# left 5.7 ps at FF against the block's floor of 5 ps.
 export ECO_SETUP_MARGIN ?= 0
-export ECO_HOLD_MARGIN ?= 8
+export ECO_HOLD_MARGIN ?= 10
 
 # fill and outputs
 export FILL_CELLS = $(foreach tag,L R SL,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
@@ -75,6 +77,13 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py flow/config.mk
 	MERGE_DEF=$(FINAL_DEF) MERGE_GDS=$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
 	  $(PYTHON_EXE) flow/merge_gds.py > $(LOGS_DIR)/11_gds.log 2>&1 \
 	  || { tail -n 20 $(LOGS_DIR)/11_gds.log; rm -f $@; exit 1; }
+
+# feed points of the static drop analysis, where the top's M8 straps cross the block's M7 straps
+POWER_SOURCES = $(PNR_DIR)/dpd.sources.toml
+.PHONY: power-sources
+power-sources: $(POWER_SOURCES)
+$(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py flow/config.mk
+	python3 scripts/power_sources.py $(FINAL_DEF) flow/config.mk $@
 
 # clock skew, insertion delay and port registers at each corner, one session a corner
 # Skew is held to the port window of 5% of the period, and clock slew to 60 ps at TT.

@@ -19,91 +19,7 @@ proc master_size {name} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
-# synthesized area by region
-# Only registers, clock gates and macros keep their hierarchical names in the flat netlist, so each
-# other cell, the top level's registers too, is counted with the cells that it drives, by majority.
-proc name_label {name} {
-  if {[regexp $::env(PAIR_INSTANCES) $name -> pair]} {
-    return pair$pair
-  } elseif {[regexp $::env(ENGINE_INSTANCES) $name]} {
-    return engine
-  } elseif {[regexp $::env(EAST_INSTANCES) $name]} {
-    return east
-  } elseif {[regexp $::env(PASSTHRU_INSTANCES) $name]} {
-    return passthru
-  }
-  return ""
-}
-
-proc cone_label {inst} {
-  global label
-  if {[info exists label($inst)]} {
-    return $label($inst)
-  }
-  set label($inst) shared
-  set votes {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        dict incr votes [cone_label [$load getInst]]
-      }
-    }
-  }
-  set best [majority $votes]
-
-  # a cell that drives more than one region stays with the cells that drive it, where it drives those too,
-  # so that a register's own feedback does not cross the die
-  dict unset votes shared
-  if {[dict size $votes] > 1 && [dict exists $votes [set source [source_label $inst]]]} {
-    set best $source
-  }
-  set label($inst) $best
-  return $best
-}
-
-# the region of the named cells that a cell's inputs come from, by majority
-proc source_label {inst} {
-  global source
-  if {[info exists source($inst)]} {
-    return $source($inst)
-  }
-  set source($inst) shared
-  set votes {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set other [$driver getInst]
-      set named [name_label [plain_name $other]]
-      dict incr votes [expr {$named eq "" ? [source_label $other] : $named}]
-    }
-  }
-  set source($inst) [majority $votes]
-  return $source($inst)
-}
-
-proc majority {votes} {
-  set best shared
-  set most 0
-  dict for {name count} $votes {
-    if {$name ne "shared" && $count > $most} {
-      set best $name
-      set most $count
-    }
-  }
-  return $best
-}
+source [file dirname [info script]]/labels.tcl
 
 interp recursionlimit {} 100000
 for {set pair 0} {$pair < $pairs} {incr pair} {
@@ -179,12 +95,17 @@ set table_keepout_h [expr {$table_h + $halo}]
 set column_keepout [expr {$pair_keepout_w * $pair_keepout_h + $table_keepout_w * $table_keepout_h}]
 set keepout [expr {$pairs * $column_keepout}]
 
-# outline
+# outline: the core by the 50% rule, in a die of the given aspect on the row and site grid
 set core_target [expr {$keepout + $cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 set step_x $::env(CORE_STEP_X)
 set step_y $::env(CORE_STEP_Y)
-set core_h [expr {ceil(sqrt($core_target * $::env(CORE_ASPECT_RATIO)) / $step_y) * $step_y}]
-set core_w [expr {ceil($core_target / $core_h / $step_x) * $step_x}]
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+set aspect $::env(DIE_ASPECT_RATIO)
+set width_extra [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
+set core_h [expr {(sqrt($width_extra ** 2 + 4 * $aspect * $core_target) - $width_extra) / (2 * $aspect)}]
+set core_h [expr {ceil($core_h / $step_y - 1e-6) * $step_y}]
+set core_w [expr {round(($aspect * $core_h + $width_extra) / $step_x) * $step_x}]
 puts "outline by the rule: core [format %.3f $core_w] x [format %.3f $core_h] um"
 
 # the outline frozen with the RTL overrides the rule, so that a later netlist keeps it
@@ -193,8 +114,6 @@ if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
   set core_h $::env(CORE_HEIGHT)
   puts "outline frozen: core $core_w x $core_h um"
 }
-set margin_x $::env(CORE_MARGIN_X)
-set margin_y $::env(CORE_MARGIN_Y)
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$core_lx + $core_w}]
@@ -234,16 +153,17 @@ set channel_ux [expr {$channel_lx + $fence_w}]
 set channel_mid [expr {($channel_lx + $channel_ux) / 2.0}]
 set east_w [expr {$core_ux - $channel_ux}]
 
-# Each column then gets the same free area. Lane 0's table stands flush with the west edge and has no
-# halo there, so its column is the narrowest.
+# Each column then gets free area in proportion to its pair's cells. Lane 0's table stands flush with the
+# west edge and has no halo there, so its column is the narrowest.
 set lanes_keepout 0.0
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set lane_keepout($pair) [expr {$column_keepout - ($pair == 0 ? $halo * $table_keepout_h : 0.0)}]
   set lanes_keepout [expr {$lanes_keepout + $lane_keepout($pair)}]
 }
-set column_free [expr {(($channel_lx - $core_lx) * $core_h - $lanes_keepout) / $pairs}]
+set lanes_free [expr {($channel_lx - $core_lx) * $core_h - $lanes_keepout}]
 set x0 $core_lx
 for {set pair 0} {$pair < $pairs} {incr pair} {
+  set column_free [expr {$lanes_free * $pair_area($pair) / ($pairs * $lane_area)}]
   set x1 [expr {$pair == $pairs - 1 ? $channel_lx : $x0 + ($column_free + $lane_keepout($pair)) / $core_h}]
   if {$x1 - $x0 < $column_min - 1e-6} {
     error "lane column $pair of [format %.2f [expr {$x1 - $x0}]] um is narrower than the macros' [format %.2f $column_min] um"

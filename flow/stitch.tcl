@@ -107,6 +107,146 @@ proc free_port {bterm} {
   }
 }
 
+# spares for metal-only ECOs
+# Kits of gates and a scan flop stand spread over the lane columns and the east strip, some at the edges
+# beside the pass-through fence. Each kit's inputs hang on a tie cell of its own. The gates keep dont_touch,
+# so that repair leaves them alone; the flop stays free, since the tree builder must take its clock pin, and
+# joins a chain like any other.
+set db [ord::get_db]
+set tie_master [$db findMaster $::env(SPARE_TIE)_ASAP7_75t_$::env(SPARE_VT)]
+set kit {}
+foreach name $::env(SPARE_KIT) {
+  set master [$db findMaster ${name}_ASAP7_75t_$::env(SPARE_VT)]
+  if {$master eq "NULL" || $tie_master eq "NULL"} {
+    error "no spare master $name or $::env(SPARE_TIE)"
+  }
+  lappend kit $master
+}
+set clock_net [[$block findBTerm [lindex $::env(SCAN_CLOCKS) 0]] getNet]
+set scan_enable [$block findNet $::env(SCAN_ENABLE)]
+
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [dbu [expr {$::env(MACRO_HALO) + 1.0}]]
+    lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc open_spot {x y} {
+  global blocked
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# spots on a lattice over a box, clear of macros and the filter's band, taken evenly in order
+proc spare_spots {box count columns} {
+  lassign $box x0 y0 x1 y1
+  set rows [expr {2 * $count}]
+  set spots {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}]
+      set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
+      if {[open_spot $x $y]} {
+        lappend spots [list $x $y]
+      }
+    }
+  }
+  if {[llength $spots] < $count} {
+    error "only [llength $spots] open spots for $count spare kits in $box"
+  }
+  set chosen {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend chosen [lindex $spots [expr {int(($index + 0.5) * [llength $spots] / $count)}]]
+  }
+  return $chosen
+}
+
+set spare_count 0
+set spare_record [open $report_dir/spares.txt w]
+proc place_kit {group x y} {
+  global block kit tie_master clock_net scan_enable spare_count spare_record
+  set prefix "spare_[$group getName]_$spare_count"
+  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
+  [$tie findITerm L] connect $tie_net
+  set cells [list $tie]
+  set number 0
+  foreach master $kit {
+    set inst [odb::dbInst_create $block $master ${prefix}_[incr number]_[string tolower [lindex [split [$master getName] _] 0]]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      switch [[$iterm getMTerm] getName] {
+        CLK { $iterm connect $clock_net }
+        SE { $iterm connect $scan_enable }
+        SI { }
+        default { $iterm connect $tie_net }
+      }
+    }
+    lappend cells $inst
+  }
+  foreach inst $cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $group addInst $inst
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set tie_net_obj [$block findNet ${prefix}_low]
+  $tie_net_obj setDoNotTouch 1
+  puts $spare_record "[$group getName] [format %.2f [microns $x]] [format %.2f [microns $y]] [llength $cells]"
+  incr spare_count [llength $cells]
+}
+
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL" || [$region getRegionType] eq "EXCLUSIVE"} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set name [$group getName]
+  if {$name eq "east"} {
+    set spots [spare_spots $area $::env(SPARE_KITS_EAST) 4]
+  } else {
+    set spots [spare_spots $area $::env(SPARE_KITS_LANE) 2]
+  }
+
+  # the kits beside the fence stand at the region's edge next to it
+  set fence [[$block findRegion passthru] getBoundaries]
+  set fence_box [lindex $fence 0]
+  set fence_edge ""
+  if {abs([$fence_box xMin] - [$box xMax]) < [dbu 5]} {
+    set fence_edge [$box xMax]
+  } elseif {abs([$fence_box xMax] - [$box xMin]) < [dbu 5]} {
+    set fence_edge [$box xMin]
+  }
+  if {$fence_edge ne ""} {
+    set edge_box [list $fence_edge [$box yMin] $fence_edge [$box yMax]]
+    set spots [concat $spots [spare_spots $edge_box [expr {$::env(SPARE_KITS_FENCE) / 2}] 1]]
+  }
+  foreach spot $spots {
+    place_kit $group {*}$spot
+  }
+}
+close $spare_record
+global_connect
+puts "spare cells: $spare_count"
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

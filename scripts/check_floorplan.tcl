@@ -22,7 +22,7 @@ foreach line [split $text \n] {
 foreach name {PLATFORM_DIR ASAP7_USE_VT MACRO_NAMES MACRO_HALO MACRO_PIN_ROOM PAIR_COUNT REGION_DENSITY_MAX ENGINE_GROWTH
               TABLE_MACRO CAPTURE_MACRO PAIR_INSTANCES EAST_INSTANCES ENGINE_INSTANCES PASSTHRU_INSTANCES HOME_SHARE_MIN
               SCAN_CLOCKS SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SYNC_FIRST_STAGE SCAN_ENABLE_FANOUT MIN_ROUTING_LAYER
-              MAX_ROUTING_LAYER CORE_ASPECT_RATIO CHANNEL_WIDTH} {
+              MAX_ROUTING_LAYER DIE_ASPECT_RATIO CHANNEL_WIDTH} {
   if {![info exists setting($name)]} {
     fail "setting $name missing from $config_file"
     exit 1
@@ -70,12 +70,14 @@ set core_w [expr {$core_ux - $core_lx}]
 set core_h [expr {$core_uy - $core_ly}]
 puts "die [format %.2f [expr {$die_ux - $die_lx}]] x [format %.2f [expr {$die_uy - $die_ly}]] um, core [format %.2f $core_w] x [format %.2f $core_h] um"
 
-# outline: 2:1, long edges north and south
-set aspect [expr {$core_h / $core_w}]
-if {abs($aspect - $setting(CORE_ASPECT_RATIO)) > 0.05 * $setting(CORE_ASPECT_RATIO)} {
-  fail "core height over width is [format %.3f $aspect], not $setting(CORE_ASPECT_RATIO)"
+# outline: the die is 2:1 within 1%, long edges north and south
+set die_w [expr {$die_ux - $die_lx}]
+set die_h [expr {$die_uy - $die_ly}]
+set aspect [expr {$die_w / $die_h}]
+if {abs($aspect - $setting(DIE_ASPECT_RATIO)) > 0.01 * $setting(DIE_ASPECT_RATIO)} {
+  fail "die width over height is [format %.3f $aspect], not $setting(DIE_ASPECT_RATIO)"
 } else {
-  pass "core height over width [format %.3f $aspect]"
+  pass "die width over height [format %.3f $aspect]"
 }
 
 # macros: orientation, flush edge, halo
@@ -137,6 +139,10 @@ foreach inst [$block getInsts] {
   }
   if {![$inst isPlaced]} {
     fail "cell [plain [$inst getName]] is not placed"
+    continue
+  }
+  # filler cells of a finished layout are no placed logic
+  if {[$master getType] eq "CORE_SPACER"} {
     continue
   }
   lappend cells $inst
@@ -510,15 +516,17 @@ foreach name [array names pin_layer] {
     incr high
   }
 }
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
+# signal wires, from the DEF's routed nets, since the database's wires have no shape list in Tcl
+set def_text [read [open $def_file]]
+set first [string first "\nNETS " $def_text]
+set last [string first "\nEND NETS" $def_text]
+if {$first >= 0 && $last > $first} {
+  foreach {- layer_name} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} [string range $def_text $first $last]] {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      fail "routed wire on unknown layer $layer_name"
+    } elseif {[$layer getRoutingLevel] > $limit} {
       incr high
-      break
     }
   }
 }

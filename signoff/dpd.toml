@@ -1,4 +1,4 @@
-include = "signoff/dpd.limits.toml"
+include = ["signoff/dpd.limits.toml", "signoff/dpd.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -10,6 +10,17 @@ pnr_dir = "build/pnr"
 synth = "$synth_dir/dpd_synth.v"
 def = "$pnr_dir/final.def"
 gds = "$pnr_dir/final.gds"
+
+# the block's share of the 3% static drop, from the top's M8 straps down to the cells; the top's M8, M9
+# and bumps take the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+# the feed points follow the final layout's M7 straps
+[[rebuilt]]
+committed = "signoff/dpd.sources.toml"
+built = "$pnr_dir/dpd.sources.toml"
 
 [[mode]]
 name = "func"
