@@ -5,7 +5,10 @@ The plan was reviewed before design work by reading it against the
 statement of work and working concrete cases through it. Each finding
 below gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
-plusargs. A second reading of the plan added findings 15 to 19.
+plusargs. A second reading of the plan added findings 15 to 19. The
+whitening filter of the final revision was reviewed the same way, from
+the statement of work and the filter's specification alone, and added
+findings 20 and 21. Both were fixed in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +163,44 @@ plusargs. A second reading of the plan added findings 15 to 19.
        set.
      - ``test=ends``, ``test=fullrate`` and ``test=freeze`` compare both
        sets after each abort
+   * - 20
+     - Software written for the base revision may write the reserved
+       offsets 0x040 to 0x04C, which there end without error and have no
+       effect in every state. A write of 0 to 0x040 in IDLE now sets
+       w0 = 0, so s(n) = 0 for every n, every C(k) is 0 and the
+       coefficients never move, while the tables still adapt from the
+       unfiltered residues. No error or interrupt shows it. The same
+       write outside IDLE now ends with ``apb_pslverr``.
+     - low
+     - Specification only. The register section states that zero taps
+       stop the coefficient loop and that these offsets are no longer
+       free to write in every state. The unit tap stays the reset value,
+       so software that never writes them adapts as before.
+     - ``test=whiten_control`` (zero taps leave every coefficient as it
+       was after a completed round, and the tables still match the model)
+   * - 21
+     - The ``rst_n`` row of the interface's reset table says that the
+       registers are cleared, and the base register map gives the reserved
+       offsets a reset value of 0, while the filter's register section
+       resets ``WHITEN_COEF0`` to 0x100. Read as written, a bench that
+       expects 0 after ``rst_n`` fails against a correct block, and one
+       that expects 0x100 fails against a block built from the reset
+       table.
+     - low
+     - Specification only. The final interface's reset table says that
+       ``rst_n`` sets the registers to their reset values, with the unit
+       tap named, and the map's reserved row is replaced by the four taps.
+     - ``test=whiten_control`` (reads after power-up, after ``rst_n`` in
+       CORRELATE and after ``presetn`` alone in CORRELATE); ``test=resets``
+       (reset values after each reset)
+
+Cases worked through the filter without a fault: widths and saturation
+with full-scale residues and the largest taps of both signs, the exact
+saturation bound, rounding of halves, the correlation's width, the depth
+of its second stage, pair changes, the capture's end rules, the history at
+M = 2 and 3, tap writes during a round and in the abort cycle, ``LOOP``,
+``rst_n`` and ``presetn`` alone in mid-round, and latency. At M = 4 the
+clearing of the history between pairs cannot be seen at the ports, since
+the first correlated output s(3) takes r(0) to r(3) only. A testbench built
+at M = 2 and 3 caught a filter that keeps its history, but sign-off's bench
+does not override parameters, so that build is not part of the project.

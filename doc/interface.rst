@@ -544,3 +544,71 @@ Freeze handshake
    * - ``rst_n`` during a round, ``frz_ack`` still high afterwards
      - ``frz_req`` stays low until ``frz_ack`` has fallen and ``GAP``
        cycles have passed
+
+Final revision
+--------------
+
+The final revision ``dpd_final`` has the same ports, timing and behaviour,
+and adds the residue whitening filter (Maladin-DPD block plan, section
+Whitening filter). Its register map differs from the base's in the rows
+below, which replace the ``ID`` row and the reserved row at 0x040 to 0x04C.
+
+The four taps of the residue whitening filter (Maladin-DPD block plan,
+section Whitening filter) are registers at the offsets that the base
+revision reserved. They are shared by the pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 4450_020M
+     - [31:16] 0x4450, [15:8] revision 0x02, [7:0] ``MEMORY_DEPTH``
+   * - 0x040
+     - ``WHITEN_COEF0``
+     - RW locked
+     - 0000_0100
+     - [9:0] w0, the tap of r(n)
+   * - 0x044
+     - ``WHITEN_COEF1``
+     - RW locked
+     - 0
+     - [9:0] w1, the tap of r(n−1)
+   * - 0x048
+     - ``WHITEN_COEF2``
+     - RW locked
+     - 0
+     - [9:0] w2, the tap of r(n−2)
+   * - 0x04C
+     - ``WHITEN_COEF3``
+     - RW locked
+     - 0
+     - [9:0] w3, the tap of r(n−3)
+
+Whitening coefficients are 10-bit signed. Reads return the value
+sign-extended to 32 bits. Writes take bits [7:0] with ``apb_pstrb[0]`` and
+bits [9:8] with ``apb_pstrb[1]``, as for the polynomial coefficients. Like
+every locked register they can be written only while ``STATUS.STATE`` is
+IDLE, and a write in any other state ends with ``apb_pslverr`` and no
+effect, whatever its strobes. Reads are answered in every state.
+
+``rst_n`` sets the unit tap, w0 = 256 (0x100) with the other three 0, with
+which the correlation takes every residue unchanged. ``presetn`` alone
+leaves the taps as they are.
+
+Since the taps are locked, they are constant for the whole of a round. A
+round takes the taps written before its ``START``, or before the round
+that ``LOOP`` starts.
+
+``CTRL``, ``TBL_ADDR`` and ``CAP_ADDR`` can be written in every state. The
+offsets 0x050 to 0x0FC stay unmapped.
+
+In the reset table, ``rst_n`` sets every register to its reset value, so
+``WHITEN_COEF0`` reads 0x100 after it and not 0. All-zero taps stop the
+coefficient loop (Maladin-DPD block plan, section Whitening filter).

@@ -1,7 +1,8 @@
 $(if $(value FINAL_NETLIST),,$(error scripts/checks.mk needs flow/backend.mk: include it after that))
 
 CHECKS_DIR ?= build/checks
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_DESIGN)"))["files"]))')
 MACRO_MODELS = $(foreach macro,$(MACRO_NAMES),tb/macros/$(macro).sv)
 OPENROAD_SCRIPT = openroad -no_init -no_splash -exit
 
