@@ -142,53 +142,68 @@ pictures:
 clean-layout:
 	rm -rf $(PNR_DIR)
 
-# the whole build to GDS, the sign-off command and the project's own checks
+# the whole build to GDS, the sign-off command and the project's own checks, for each revision
 # Every check runs even when one before it failed, so that one run lists all that is left to do. Without
 # a complete build nothing is judged, because older layouts may still lie in the build folder. An open
-# verdict, whose failures all stand in the pending list, fails nothing here.
-SIGNOFF_CONFIG = signoff/dpd.toml
-SIGNOFF_OUT = build/signoff/dpd
+# verdict, whose failures all stand in the pending list, fails nothing here. The final revision starts from
+# the base's layout, so it is built only after the base's build passed.
 SIGNOFF_LOGS = $(CHECKS_DIR)/signoff
-SIGNOFF_BUILD = synth detail cts route eco finish gds power-sources
+SIGNOFF_BUILD = synth detail cts route eco finish gds power-sources views-rebuilt
 OWN_CHECKS = scan-shift:NETLIST=$(FINAL_NETLIST) xprop:NETLIST=$(FINAL_NETLIST) vt-share:DEF=$(FINAL_DEF) \
-  check-floorplan:CHECK_DEF=$(FINAL_DEF) check-outline-bad clock-report worst-paths
+  check-floorplan:CHECK_DEF=$(FINAL_DEF) check-outline-bad clock-report worst-paths views check-liberty \
+  check-liberty-bad compare-def-bad
+FINAL_SIGNOFF_BUILD = $(FINAL_BUILD) final-views-rebuilt
+FINAL_SIGNOFF_CHECKS = $(FINAL_OWN_CHECKS) final-views final-check-liberty
+
+# $(1) revision, $(2) build targets, $(3) configuration, $(4) sign-off folder, $(5) own checks
+define signoff_revision
+echo "=== $(1) build"; \
+if $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1)_build.log 2>&1; then \
+  summary="$$summary|PASS $(1) build"; built=1; \
+else \
+  tail -n 30 $(SIGNOFF_LOGS)/$(1)_build.log; summary="$$summary|FAIL $(1) build, see $(SIGNOFF_LOGS)/$(1)_build.log"; \
+  failed=1; built=0; \
+fi; \
+if [ $$built -eq 1 ]; then \
+  echo "=== $(1) signoff"; \
+  signoff run $(3) --out $(4) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1)_signoff.log 2>&1; \
+  status=$$?; \
+  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1)_signoff.log); \
+  cat $(SIGNOFF_LOGS)/$(1)_signoff.log; \
+  case "$$status $$verdict" in \
+    "0 SIGNOFF PASS"*) summary="$$summary|PASS $(1) signoff: $$verdict";; \
+    0*) summary="$$summary|OPEN $(1) signoff: $$verdict";; \
+    *) summary="$$summary|FAIL $(1) signoff: $$verdict"; failed=1;; \
+  esac; \
+  for check in $(5); do \
+    name=$${check%%:*}; \
+    echo "=== $(1) $$name"; \
+    if $(MAKE) --no-print-directory $$(echo $$check | tr ':' ' ') > $(SIGNOFF_LOGS)/$(1)_$$name.log 2>&1; then \
+      summary="$$summary|PASS $(1) $$name"; \
+    else \
+      summary="$$summary|FAIL $(1) $$name, see $(SIGNOFF_LOGS)/$(1)_$$name.log"; failed=1; \
+    fi; \
+    cat $(SIGNOFF_LOGS)/$(1)_$$name.log; \
+  done; \
+else \
+  summary="$$summary|SKIP $(1) signoff and own checks, for want of a build"; \
+fi
+endef
 
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
-	@failed=0; summary=""; \
-	  echo "=== build"; \
-	  if $(MAKE) --no-print-directory $(SIGNOFF_BUILD) > $(SIGNOFF_LOGS)/build.log 2>&1; then \
-	    summary="PASS build"; \
+	@failed=0; summary=""; built=0; \
+	  $(call signoff_revision,dpd,$(SIGNOFF_BUILD),signoff/dpd.toml,build/signoff/dpd,$(OWN_CHECKS)); \
+	  if [ $$built -eq 1 ]; then \
+	    $(call signoff_revision,dpd_final,$(FINAL_SIGNOFF_BUILD),signoff/dpd_final.toml,build/signoff/dpd_final,$(FINAL_SIGNOFF_CHECKS)); \
 	  else \
-	    tail -n 30 $(SIGNOFF_LOGS)/build.log; summary="FAIL build, see $(SIGNOFF_LOGS)/build.log"; failed=1; \
-	  fi; \
-	  if [ $$failed -eq 0 ]; then \
-	    echo "=== signoff"; \
-	    signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	    status=$$?; \
-	    verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
-	    cat $(SIGNOFF_LOGS)/signoff.log; \
-	    case "$$status $$verdict" in \
-	      "0 SIGNOFF PASS"*) summary="$$summary|PASS signoff: $$verdict";; \
-	      0*) summary="$$summary|OPEN signoff: $$verdict";; \
-	      *) summary="$$summary|FAIL signoff: $$verdict"; failed=1;; \
-	    esac; \
-	    for check in $(OWN_CHECKS); do \
-	      name=$${check%%:*}; \
-	      echo "=== $$name"; \
-	      if $(MAKE) --no-print-directory $$(echo $$check | tr ':' ' ') > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
-	        summary="$$summary|PASS $$name"; \
-	      else \
-	        summary="$$summary|FAIL $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; \
-	      fi; \
-	      cat $(SIGNOFF_LOGS)/$$name.log; \
-	    done; \
-	  else \
-	    summary="$$summary|SKIP signoff $(foreach check,$(OWN_CHECKS),$(firstword $(subst :, ,$(check)))), for want of a build"; \
+	    summary="$$summary|SKIP dpd_final, whose layout starts from the base's"; \
 	  fi; \
 	  echo "=== summary"; \
-	  echo "$$summary" | tr '|' '\n'; \
+	  echo "$$summary" | tr '|' '\n' | sed '/^$$/d'; \
 	  exit $$failed
 
 include flow/views.mk
+include eco/eco.mk
+include flow/final.mk

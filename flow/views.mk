@@ -22,7 +22,7 @@ VIEWS_REBUILT = $(VIEW_NAME).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEW_NAME)_
   $(VIEW_NAME)_pins.csv $(VIEW_NAME)_scan.txt
 VIEWS_ALL = $(VIEWS_REBUILT) $(VIEW_NAME).gds $(VIEW_NAME).v $(foreach corner,$(VIEWS_CORNERS),$(VIEW_NAME)_$(corner).spef) \
   $(VIEWS_DIR)/$(notdir $(SDC_FILE)) $(VIEWS_DIR)/$(notdir $(SHIFT_SDC_FILE)) $(VIEWS_DIR)/report.json
-VIEWS_COMMITTED = views/dpd
+VIEWS_COMMITTED ?= views/dpd
 
 .PHONY: views views-rebuilt views-install compare-def compare-def-bad check-liberty check-liberty-bad scan-shift-views \
   scan-shift-views-bad

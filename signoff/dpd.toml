@@ -22,6 +22,23 @@ max = 1.5
 committed = "signoff/dpd.sources.toml"
 built = "$pnr_dir/dpd.sources.toml"
 
+# hand-off views, committed under views/dpd
+[[rebuilt]]
+committed = "views/dpd/dpd_top.lef"
+built = "build/views/dpd/dpd_top.lef"
+
+[[rebuilt]]
+committed = "views/dpd/dpd_top_*.lib"
+built = "build/views/dpd/dpd_top_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd/dpd_top_pins.csv"
+built = "build/views/dpd/dpd_top_pins.csv"
+
+[[rebuilt]]
+committed = "views/dpd/dpd_top_scan.txt"
+built = "build/views/dpd/dpd_top_scan.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_func.sdc"]

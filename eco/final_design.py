@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+"""Design description of the final revision, for sign-off from the repository's root.
+
+usage: final_design.py SOURCE_DIR OUT_JSON
+"""
+
+import json
+import sys
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    source, out = sys.argv[1].rstrip("/"), sys.argv[2]
+    design = json.load(open(f"{source}/design.json"))
+
+    # sources and the bench's files from the patched copy; the specification is the repository's own
+    design["files"] = [f"{source}/{name}" for name in design["files"]]
+    bench = design["bench"]
+    bench["files"] = [f"{source}/{name}" for name in bench["files"]]
+    bench["data"] = [f"{source}/{name}" for name in bench["data"]]
+    bench["defines"] = {"FINAL_CASES": f'"{source}/tests/cases/final/"'}
+    design["model"] = f"{source}/{design['model']}"
+    json.dump(design, open(out, "w"), indent=2)
+    print(f"wrote {out}: {len(design['files'])} sources, {len(bench['plusargs'])} bench runs")
+
+
+if __name__ == "__main__":
+    main()
