@@ -1,0 +1,130 @@
+Maladin-DPD hand-off
+====================
+
+Two revisions of the block are delivered on one outline. The base
+revision ``dpd`` ships first. The final revision ``dpd_final`` adds the
+residue whitening filter and replaces it in the same slot of the PHY's
+top, on the same pins, macros and power grid. Both are hardened flat and
+signed off against the same limits (signoff/dpd.limits.toml).
+
+Deliverables
+------------
+
+``make views`` builds the views of the base in ``build/views/dpd``, and
+``make final-views`` those of the final revision in
+``build/views/dpd_final``. ``make signoff`` runs both after the sign-off
+of each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+     - kept in the repository
+   * - GDS
+     - ``dpd_top.gds``
+     - the layout flow, merged with KLayout
+     - no
+   * - netlist
+     - ``dpd_top.v``
+     - the layout flow's finish stage
+     - no
+   * - parasitics at SS, TT and FF
+     - ``dpd_top_SS.spef`` and so on
+     - OpenROAD's extraction, one session a corner
+     - no
+   * - constraints
+     - ``dpd_func.sdc``, ``dpd_shift.sdc``
+     - copies of ``constraints/``
+     - as ``constraints/``
+   * - abstract
+     - ``dpd_top.lef``
+     - ``flow/views.tcl``
+     - ``views/REVISION/``
+   * - timing models at SS, TT and FF
+     - ``dpd_top_SS.lib`` and so on
+     - ``flow/views.tcl``, one session with only that corner loaded, from
+       the func SDC without ``set_driving_cell``
+     - ``views/REVISION/``
+   * - pin order
+     - ``dpd_top_pins.csv`` (port, edge, order, position, layer)
+     - ``scripts/pin_order.py`` from the final DEF
+     - ``views/REVISION/``
+   * - scan chains
+     - ``dpd_top_scan.txt``
+     - ``scripts/scan_chains.py`` from the scan trace of the netlist
+     - ``views/REVISION/``
+   * - sign-off report
+     - ``report.json``
+     - ``signoff run``
+     - figures in ``runs/signoff.csv``
+
+Sign-off compares each committed view with the one just built. The
+project's Liberty check (``check-liberty``) times a sample of ports on
+every interface at SS and FF, in the flat netlist with its SPEF and in a
+wrapper around the model, and fails beyond 5 ps.
+
+The runs and commits that each revision comes from are listed in the
+README and in runs/runs.rst.
+
+Integration assumptions
+-----------------------
+
+Clocks. Port budgets count from the mean clock arrival at the port
+registers, and the models carry the block's own insertion delay (about
+0.37 ns on ``clk`` and 0.12 ns on ``pclk`` at SS). The top balances its
+tree to the models' clock pins, not to the block's clock ports.
+
+Resets. ``rst_n`` and ``presetn`` are asynchronous and must stay low for at
+least 8 ``pclk`` cycles with both clocks running.
+
+Hold. Flat timing at a top reads hold inside a block a few picoseconds
+worse than the block alone, so the block keeps at least 5 ps of hold at FF
+and SS.
+
+Supplies. The block's pins are its M7 straps. It assumes the top's M8
+straps across it, one of each net every 10.8 µm, 1.6 µm wide, ``VSS``
+centred 2.7 µm and ``VDD`` 8.1 µm above the die's south edge, with V7
+arrays at each crossing with an M7 strap of the same net, and M9 straps at
+most 21.6 µm apart (Maladin-DPD integration notes, section Supplies). The
+block's share of the 3% static-drop limit is 1.5%, and the top's grid must
+keep the drop at the crossings within the other 1.5%.
+
+Pins. The pin order file gives each pin's edge, order and layer as the
+floorplan places it. Both revisions have the same pins, checked by
+``final-compare-def`` and by sign-off's ``frozen`` check.
+
+Spares. Each revision carries 40 kits of spare cells (480 cells), listed
+by region in the integration notes, section Spare cells. The gates are
+``dont_touch`` with their inputs tied low.
+
+Scan. Nine chains (eight on ``clk``, one on ``pclk``) shift with
+``scan_en`` high at 100 MHz. The chain file gives each chain's ports,
+clock, length, the order of its flops and whether each holds the scan-in
+bit true or inverted. ``make scan-shift-views`` flushes a netlist by it.
+
+Estimates and weaknesses
+------------------------
+
+The SRAM macros have typical-only timing views and estimated power, so
+every figure on a path or a supply through them is an estimate: setup and
+hold at the macro pins, the power and the static drop.
+
+- The register bank ``dpd_regs`` is kept out of sign-off's mutant draw
+  (tool: the flattened bank's out-of-range part-select is evaluated wrongly
+  by Verilator). Twenty-four faults planted in it as written stand in
+  (``make regs-faults``).
+- At M = 4 the clearing of the filter's history between pairs cannot be
+  seen at the ports.
+- One control mutant (``basis_valid`` clear) survives in both revisions,
+  shown unobservable by the proof of ``make prove-basis``.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, ``make signoff`` rebuilds both revisions, signs
+them off, and builds their views. For one revision on an existing layout,
+``make views`` or ``make final-views``. ``make views-install`` and ``make
+final-views-install`` copy the LEF, Liberty, pin order and chain file into
+``views/`` for a commit.
