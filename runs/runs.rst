@@ -113,3 +113,94 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 48,725
      - signoff-clean.rst
+   * - o1
+     - before 6038fb0, 4 threads
+     - 4
+     - sign-off on the 2:1 outline, drop goal failed (1.59%)
+     - +40.2
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,829
+     - signoff-outline.rst
+   * - g2
+     - before 6038fb0
+     - 4
+     - sign-off with M7 straps of 0.544 µm, drop goal failed (1.51%)
+     - +27.9
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - not kept
+     - signoff-outline.rst
+   * - g3
+     - before 6038fb0
+     - 4
+     - sign-off, straps from 0.3 µm, every check but the record passed;
+       lane 3 at 66.4% routed
+     - +45.5
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,273
+     - signoff-outline.rst
+   * - g4
+     - before 6038fb0
+     - 4
+     - layout to GDS, regions 65.4 to 66.0% routed
+     - +13.6 (router)
+     - 0
+     - +10.0 (FF, router)
+     - 0
+     - not run
+     - not kept
+     - signoff-outline.rst
+   * - g5
+     - 6038fb0
+     - 4
+     - layout to GDS, regions 62.3 to 63.6% routed
+     - +22.5 (router)
+     - 0
+     - +9.8 (FF, router)
+     - 0
+     - not run
+     - 49,529
+     - signoff-outline.rst
+   * - clean4
+     - 3a56ab1
+     - 4
+     - make signoff from a clean checkout, SIGNOFF PASS, record written;
+       clock report failed at 415 ps
+     - +34.7
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529
+     - signoff-outline.rst
+   * - g6
+     - before c248e78
+     - 4
+     - root buffer beside the clock pin; stopped at global routing
+       (−55 ps at ``dac_code[46]``)
+     - −57.2 (router)
+     - −57.2
+     - +5.3 (FF, router)
+     - 0
+     - not run
+     - not kept
+     - signoff-outline.rst
+   * - final-o
+     - 0bdbe27, final revision
+     - 4
+     - sign-off of ``dpd_final``, every check but the record passed
+     - +63.0
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 51,252
+     - signoff-final.rst
