@@ -18,3 +18,23 @@ dpd,setup_slack_ns,0.034736
 dpd,synth_cells,41260
 dpd,timed_endpoints,36518
 dpd,wire_length_um,419331
+dpd_final,bench_latency_cycles,10
+dpd_final,bench_passthrough_cycles,2
+dpd_final,bench_sample_rate_msps,1125
+dpd_final,bench_workload_from_ns,129199
+dpd_final,bench_workload_to_ns,134532
+dpd_final,cell_area_um2,8197.52
+dpd_final,cell_utilisation_pct,55.582
+dpd_final,core_area_um2,18681.1
+dpd_final,die_area_um2,19744.8
+dpd_final,die_aspect,2
+dpd_final,excepted_endpoints,352
+dpd_final,exceptions,18
+dpd_final,hold_slack_ns,0.00808
+dpd_final,max_delays_ns,0.8888
+dpd_final,period_ns,0.8888
+dpd_final,power_mw,96.0922
+dpd_final,setup_slack_ns,0.063033
+dpd_final,synth_cells,43424
+dpd_final,timed_endpoints,37484
+dpd_final,wire_length_um,423851

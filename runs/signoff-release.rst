@@ -1,0 +1,73 @@
+Release runs
+============
+
+Run clean5 was ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8`` on a
+clean checkout of commit c248e78. It built the base, signed it off, ran
+the base's own checks, built the final revision from the base's grid,
+signed it off and ran its own checks, in 62 minutes. It wrote
+runs/signoff.csv with the rows of both revisions.
+
+::
+
+    PASS dpd signoff: SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 30 passed; not applicable: antenna, levels, faults, record
+
+Every own check of both revisions passed: scan shift, four-state,
+SLVT share, floorplan and outline, clock report, worst paths, views,
+Liberty against the block (and its damaged case), the DEF comparison of
+the two revisions and its damaged case. The base's layout was byte for
+byte that of runs g5 and clean4, and every view equalled the committed
+one.
+
+Worst paths
+-----------
+
+runs/worst-paths-clean5.rst and runs/worst-paths-final-clean5.rst hold
+the ten worst setup paths at SS and hold paths at FF in ``func`` and the
+five worst of each in ``shift``, from the runs' own timing reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst (base, final)
+     - what limits it
+     - what would be tried next
+   * - lane stage, setup
+     - +34.7, +65.1 ps
+     - the compressor tree from the products to ``total_sum`` (six full
+       adders after the register's clock-to-output), and the gated
+       branch of the launching stage arriving later than the capturing
+       one
+     - even out the lane's gated branches, then take a level out of the
+       tree
+   * - engine, setup
+     - +40.2 ps (base)
+     - ``history2`` to ``product``: a sign select and five full adders of
+       the engine's multiplier, 16 loads on the launching register
+     - duplicate the history register that feeds the multipliers
+   * - table read to DAC, setup
+     - +63.0 ps (final)
+     - the table macro's read data, typical-only view with its 10%
+       derate, into the correction sum
+     - a real slow view of the macro before any change
+   * - scan, hold
+     - +7.9, +8.4 ps
+     - a direct QN to SI hop between flops on different gate branches,
+       padded to the ECO's 10 ps target as the router sees it
+     - order the chains so that neighbours share a branch
+   * - capture, hold
+     - +9.0, +8.1 ps
+     - the macro's flat hold time of its typical view at the data and
+       address pins
+     - the macro's real hold figures before more pads
+   * - port (the pass-through), hold
+     - +9.1 ps (base)
+     - ``stage_south`` to ``stage_north`` of the pass-through, register to
+       register in the fence, padded to the ECO's target
+     - nothing needed
+   * - reset and APB crossing, shift setup
+     - +570.0, +651.5 ps
+     - the one-period bound of ``set_max_delay`` on the crossings,
+       which shift keeps from ``func``
+     - nothing needed
