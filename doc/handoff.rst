@@ -65,15 +65,19 @@ project's Liberty check (``check-liberty``) times a sample of ports on
 every interface at SS and FF, in the flat netlist with its SPEF and in a
 wrapper around the model, and fails beyond 5 ps.
 
-The runs and commits that each revision comes from are listed in the
-README and in runs/runs.rst.
+Both revisions of release 1.0 come from commit 9a07b10. Run clean5 built
+and signed them off from a clean checkout of c248e78 and wrote the
+record, and run clean6 repeated it on 9a07b10 with ``--release``
+(runs/signoff-release.rst). The views under ``views/`` are those of these
+runs, byte for byte.
 
 Integration assumptions
 -----------------------
 
 Clocks. Port budgets count from the mean clock arrival at the port
-registers, and the models carry the block's own insertion delay (about
-0.37 ns on ``clk`` and 0.12 ns on ``pclk`` at SS). The top balances its
+registers, and the models carry the block's own insertion delay. At SS
+it is about 0.40 ns on ``clk`` in the base and 0.30 ns in the final
+revision, and 0.11 ns on ``pclk``. The top balances its
 tree to the models' clock pins, not to the block's clock ports.
 
 Resets. ``rst_n`` and ``presetn`` are asynchronous and must stay low for at

@@ -510,3 +510,10 @@ on the die, with the RTL unchanged: core 196.56 × 95.04 µm, die
 198.72 × 99.36 µm, die area 19,745 µm². This outline is frozen for the
 final revision too. A later change of the RTL needs a reason from a
 report, a review or a failing test, given in its commit.
+
+Status
+------
+
+Release 1.0 is commit 9a07b10. The base revision ``dpd`` and the final
+revision ``dpd_final`` are both signed off on the frozen 2:1 outline
+(runs/signoff-release.rst).

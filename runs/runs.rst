@@ -7,7 +7,7 @@ the uncertainty in, and ideal clocks until the clock tree is built. Hold
 is at FF. Area is the placed standard-cell area without taps. The record
 of each deciding run is in the file named in the last column.
 
-runs/signoff.csv holds the main figures of run clean2. The sign-off
+runs/signoff.csv holds the main figures of both revisions from run clean5. The sign-off
 command writes it in ``make signoff SIGNOFF_FLAGS=--record`` and checks
 every later whole run against it within 2%.
 
@@ -204,3 +204,27 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 51,252
      - signoff-final.rst
+   * - clean5
+     - c248e78
+     - 4
+     - make signoff from a clean checkout, both revisions SIGNOFF PASS,
+       record written
+     - +34.7, final +63.0
+     - 0
+     - +7.9, final +8.1 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, final 51,252
+     - signoff-release.rst
+   * - clean6
+     - 9a07b10, release 1.0
+     - 4
+     - make signoff --release from a clean checkout, both revisions
+       SIGNOFF PASS, record checked
+     - +34.7, final +63.0
+     - 0
+     - +7.9, final +8.1 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, final 51,252
+     - signoff-release.rst

@@ -19,6 +19,21 @@ the two revisions and its damaged case. The base's layout was byte for
 byte that of runs g5 and clean4, and every view equalled the committed
 one.
 
+Run clean6 was ``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8`` on
+a clean checkout of commit 9a07b10, release 1.0, in 57 minutes. Sign-off
+applied the release bars and compared every main figure with the record
+of run clean5. Since clean5, the final revision's filter vectors have six
+more rounds, which caught the recoding survivor; the layouts and figures
+are the same.
+
+::
+
+    PASS dpd signoff: SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of both revisions passed again. The mutant draw of the
+final revision left only the ``basis_valid`` survivor.
+
 Worst paths
 -----------
 
