@@ -17,6 +17,11 @@ gds = "$pnr_dir/final.gds"
 figure = "ir_drop_pct"
 max = 1.5
 
+# power at the sustained window: every pair at full rate while a round correlates
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 # the feed points follow the final layout's M7 straps
 [[rebuilt]]
 committed = "signoff/dpd.sources.toml"

@@ -38,6 +38,11 @@ max = 58
 figure = "ir_drop_pct"
 max = 1.5
 
+# power at the sustained window: every pair at full rate while a round correlates through the filter
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 # the grid is the base's, so the base's feed points hold
 [[rebuilt]]
 committed = "signoff/dpd.sources.toml"

@@ -614,6 +614,9 @@ module dpd_tb;
   bit checker_hold = 1'b0;
   bit checker_hold_enable = 1'b1;
   bit checker_mute = 1'b0;
+  bit checker_pause = 1'b0;
+  int handled_fall_edge = -1;
+  int valid_outputs = 0;
   bit checker_zero_history = 1'b0;
   int checker_fall_edge = 0;
   int checker_rise_edge = 0;
@@ -953,7 +956,7 @@ module dpd_tb;
       end
     end
 
-    if (r.frz_req === 1'b0 && previous_fr === 1'b1 && !r.in_reset && checker_hold_enable) begin
+    if (r.frz_req === 1'b0 && previous_fr === 1'b1 && !r.in_reset && checker_hold_enable && r.at != handled_fall_edge) begin
       checker_fall_edge = r.at;
       checker_hold = 1'b1;
     end
@@ -961,7 +964,7 @@ module dpd_tb;
   endtask
 
   task automatic checker_run();
-    while (!checker_hold && records.size() > 0) begin
+    while (!checker_hold && !checker_pause && records.size() > 0) begin
       record_t r;
       r = records.pop_front();
       check_record(r);
@@ -1039,6 +1042,7 @@ module dpd_tb;
     r.dac_code = dac_code;
     r.frz_req = frz_req;
     records.push_back(r);
+    if (dac_valid === 1'b1) valid_outputs++;
     rx_check();
     echo_monitor();
     drive_ack();
@@ -2096,7 +2100,7 @@ module dpd_tb;
     return -1;
   endfunction
 
-  // workload: full rate on every pair with realistic coefficients and tables
+  // workload: every pair at full rate while a round captures and correlates, the sustained window for power
 
   task automatic test_workload();
     int coefs [4][8];
@@ -2104,7 +2108,15 @@ module dpd_tb;
     real end_time;
     int start_count;
     int end_count;
+    int count;
+    int fall_edge;
+    int read_edge;
+    real read_time;
+    int read_count;
+    int capture_edge;
+    int correlate_edge;
     int rate;
+    logic [31:0] status;
     power_up();
     random_coefs(coefs, 60, 40);
     write_coefs(coefs);
@@ -2112,6 +2124,8 @@ module dpd_tb;
     random_tables(160);
     table_write_all();
     check_coefs("after the commit");
+    write_reg(STEP_ADDR, 32'h041C);
+    write_reg(DELAY_ADDR, 32'd5);
     write_ctrl(32'hF);
     write_reg(IRQ_ENABLE_ADDR, 32'h3);
     x_mode = X_RANDOM;
@@ -2120,17 +2134,60 @@ module dpd_tb;
     pc_mode = PC_FULL;
     wait_clk(200);
 
-    // sustained window
-    start_time = $realtime;
-    start_count = output_count;
-    wait_clk(6000);
+    // Sustained window: CORRELATE, bounded by the last STATUS read in CAPTURE and the first in UPDATE.
+    // The engine updates the tables while the lanes read them, so the outputs from the end of the
+    // capture on are judged once the round's model has marked the entries it wrote.
+    count = ack_rise_count;
+    start_round();
+    wait_ack_rise(count, 100_000);
+    capture_edge = -1;
+    correlate_edge = -1;
+    do begin
+      read_edge = clk_edge;
+      read_time = $realtime;
+      read_count = valid_outputs;
+      read_value(STATUS_ADDR, status, "STATUS in the round");
+      if (int'(status[2:0]) == S_CAPTURE) begin
+        capture_edge = read_edge;
+        start_time = read_time;
+        start_count = read_count;
+      end
+      if (int'(status[2:0]) == S_CORRELATE) correlate_edge = read_edge;
+      if (pc_after_ack >= 560 && res_after_ack >= 560 + int'(model_delay)) checker_pause = 1'b1;
+    end while (int'(status[2:0]) inside {S_CAPTURE, S_CORRELATE});
     end_time = $realtime;
-    end_count = output_count;
+    end_count = valid_outputs;
+    if (int'(status[2:0]) != S_UPDATE) fail($sformatf("STATUS %h after CORRELATE, expected UPDATE", status));
+    if (capture_edge < 0 || correlate_edge < 0) fail("CAPTURE or CORRELATE never seen in STATUS");
+    if (!checker_pause) fail("the capture was not complete when UPDATE started");
+    while (records.size() > 0 && records[0].at < correlate_edge) begin
+      record_t r;
+      r = records.pop_front();
+      check_record(r);
+    end
     rate = $rtoi(real'(end_count - start_count) / ((end_time - start_time) / 1000.0) + 0.5);
     if (rate < 1125) fail($sformatf("sample rate %0d MS/s below 1125", rate));
+    note($sformatf("window of %0d cycles", $rtoi((end_time - start_time) / period_ns)));
+
+    // the table updates finish at the line's rate
+    pc_mode = PC_LINE;
+    wait_frz_req(1'b0, 400_000, fall_edge);
+    checker_fall_edge = fall_edge;
+    handled_fall_edge = fall_edge;
+    checker_hold = 1'b1;
+    close_round(1'b1, 0, CLOSE_TABLES_SAMPLE);
+
+    // no entry is written before UPDATE
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 0; a < 128; a++) begin
+        if (table_unknown_to[p][a] == fall_edge) table_unknown_from[p][a] = correlate_edge;
+      end
+    end
+    checker_pause = 1'b0;
+    clear_irq();
     pc_mode = PC_OFF;
     wait_clk(40);
-    read_expect(STATUS_ADDR, 32'h0, "STATUS after the workload");
+    read_expect(STATUS_ADDR, {16'd1, 16'h0}, "STATUS after the workload");
     $display("FIGURE sample_rate_msps %0d", rate);
     $display("FIGURE latency_cycles %0d", latency);
     $display("FIGURE passthrough_cycles %0d", rx_delay);
