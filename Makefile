@@ -49,6 +49,7 @@ $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb ;
 include scripts/checks.mk
 include scripts/formal.mk
 include scripts/paths.mk
+include scripts/power.mk
 include scripts/regs_faults.mk
 
 # floorplan and scan targets, on the last placed stage
@@ -151,7 +152,7 @@ SIGNOFF_LOGS = $(CHECKS_DIR)/signoff
 SIGNOFF_BUILD = synth detail cts route eco finish gds power-sources views-rebuilt
 OWN_CHECKS = scan-shift:NETLIST=$(FINAL_NETLIST) xprop:NETLIST=$(FINAL_NETLIST) vt-share:DEF=$(FINAL_DEF) \
   check-floorplan:CHECK_DEF=$(FINAL_DEF) check-outline-bad clock-report worst-paths views check-liberty \
-  check-liberty-bad compare-def-bad
+  check-liberty-bad compare-def-bad power-estimate power-estimate-bad drop-maps
 FINAL_SIGNOFF_BUILD = $(FINAL_BUILD) final-views-rebuilt
 FINAL_SIGNOFF_CHECKS = $(FINAL_OWN_CHECKS) final-views final-check-liberty
 

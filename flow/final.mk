@@ -51,7 +51,9 @@ FINAL_OWN_CHECKS = final-compare-def final-floorplan-check \
   xprop:NETLIST=$(FINAL_PNR_DIR)/final.v:RTL_DESIGN=$(FINAL_DESIGN):XPROP_DIR=$(CHECKS_DIR)/final_xprop \
   vt-share:DEF=$(FINAL_PNR_DIR)/final.def \
   clock-report:CLOCK_DEF=$(FINAL_PNR_DIR)/final.def:REPORTS_DIR=$(FINAL_PNR_DIR)/reports \
-  worst-paths:PATHS_RUN=build/signoff/dpd_final:PATHS_OUT=build/paths/worst_paths_final.rst
+  worst-paths:PATHS_RUN=build/signoff/dpd_final:PATHS_OUT=build/paths/worst_paths_final.rst \
+  power-estimate:POWER_RUN=build/signoff/dpd_final:POWER_OUT=build/power/estimate_dpd_final.rst \
+  drop-maps:DROP_RUN=build/signoff/dpd_final:DROP_NAME=dpd_final
 
 # hand-off views of the final revision
 FINAL_VIEWS = $(MAKE) --no-print-directory PNR_DIR=$(FINAL_PNR_DIR) VIEWS_DIR=build/views/dpd_final \
