@@ -65,20 +65,68 @@ project's Liberty check (``check-liberty``) times a sample of ports on
 every interface at SS and FF, in the flat netlist with its SPEF and in a
 wrapper around the model, and fails beyond 5 ps.
 
-Both revisions of release 1.0 come from commit 9a07b10. Run clean5 built
-and signed them off from a clean checkout of c248e78 and wrote the
-record, and run clean6 repeated it on 9a07b10 with ``--release``
-(runs/signoff-release.rst). The views under ``views/`` are those of these
-runs, byte for byte.
+Both revisions of release 1.1 come from the commit that records run
+clean7, which built and signed them off from a clean checkout of 697b7e1
+and wrote the record (runs/signoff-release.rst). The layouts and views
+are those of release 1.0 (commit 9a07b10), byte for byte. Release 1.1
+changed the workload over which power and drop are taken, and the notes
+on power and clocks.
 
 Integration assumptions
 -----------------------
 
 Clocks. Port budgets count from the mean clock arrival at the port
-registers, and the models carry the block's own insertion delay. At SS
-it is about 0.40 ns on ``clk`` in the base and 0.30 ns in the final
-revision, and 0.11 ns on ``pclk``. The top balances its
-tree to the models' clock pins, not to the block's clock ports.
+registers, and the models carry the block's own insertion delay. The top
+balances its tree to the models' clock pins, not to the block's clock
+ports. The models give the earliest and latest register of each clock at
+the end of its clock tree path. At a 20 ps edge on the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - ``dpd``
+     - ``dpd_final``
+   * - ``clk``
+     - SS
+     - 319 to 359 ps
+     - 282 to 317 ps
+   * - ``clk``
+     - TT
+     - 238 to 268 ps
+     - 207 to 236 ps
+   * - ``clk``
+     - FF
+     - 190 to 217 ps
+     - 160 to 193 ps
+   * - ``pclk``
+     - SS
+     - 106 to 114 ps
+     - 122 to 132 ps
+   * - ``pclk``
+     - TT
+     - 80 to 88 ps
+     - 93 to 102 ps
+   * - ``pclk``
+     - FF
+     - 65 to 73 ps
+     - 77 to 83 ps
+
+Sign-off reads more, because its constraints drive each clock port from
+a ``BUFx2``: the mean ``clk`` insertion delay at SS, TT and FF is 407,
+291 and 226 ps in the base and 303, 223 and 178 ps in the final
+revision, and ``pclk``'s is 113, 84 and 68 ps and 131, 98 and 80 ps (run
+clean7). The base's ``clk`` root buffer lies 104 µm from its port, so
+its ``clk`` pin carries 16.4 fF against the final revision's 1.6 fF, and
+a weak driver loses most of the difference there (runs/clock-trees.rst).
+
+When the top swaps the base for the final revision, the final revision's
+``clk`` registers are clocked 37 to 42 ps earlier at SS for the same edge
+at the pin, 31 to 33 ps at TT and 24 to 30 ps at FF, and its ``pclk``
+registers 10 to 19 ps later. The top must balance its tree again with the
+final revision's models at every corner, rather than carry one offset
+over, and time its interfaces to the block again.
 
 Resets. ``rst_n`` and ``presetn`` are asynchronous and must stay low for at
 least 8 ``pclk`` cycles with both clocks running.
@@ -93,7 +141,13 @@ centred 2.7 µm and ``VDD`` 8.1 µm above the die's south edge, with V7
 arrays at each crossing with an M7 strap of the same net, and M9 straps at
 most 21.6 µm apart (Maladin-DPD integration notes, section Supplies). The
 block's share of the 3% static-drop limit is 1.5%, and the top's grid must
-keep the drop at the crossings within the other 1.5%.
+keep the drop at the crossings within the other 1.5%. Sign-off's power
+(122.5 mW for the base, 124.0 mW for the final revision, at the
+sustained workload) counts the SRAMs twice, the views' own SRAM power and
+the specification's estimates on top, so it and the drop taken at it err
+high. The top's power budget takes 71.7 mW and 73.2 mW, the power with
+the specification's SRAM estimates in place of the views' own (``make
+power-estimate``, integration notes, section Supplies).
 
 Pins. The pin order file gives each pin's edge, order and layer as the
 floorplan places it. Both revisions have the same pins, checked by
@@ -113,7 +167,9 @@ Estimates and weaknesses
 
 The SRAM macros have typical-only timing views and estimated power, so
 every figure on a path or a supply through them is an estimate: setup and
-hold at the macro pins, the power and the static drop.
+hold at the macro pins, the power and the static drop. Sign-off's power
+and drop hold the views' SRAM power and the specification's estimates
+together, and err high.
 
 - The register bank ``dpd_regs`` is kept out of sign-off's mutant draw
   (tool: the flattened bank's out-of-range part-select is evaluated wrongly

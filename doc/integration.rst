@@ -153,8 +153,35 @@ of the 3% static-drop limit is 1.5% (10.5 mV) from those crossings down to
 the cells, and the top's M8, M9 and bumps must keep within the other 1.5%.
 Sign-off measures the block with its feed points at the crossings
 (signoff/dpd.sources.toml, generated from the final DEF by
-scripts/power_sources.py). The SRAM power in every figure is the estimate
-of 4 mW a table and 3 mW a capture macro, so the drop is an estimate.
+scripts/power_sources.py).
+
+Sign-off takes power and drop over the sustained window of the workload
+run, with every pair at full rate while a round correlates. Its figure
+counts the SRAMs twice, because the macros' timing views carry internal
+power on their clock pins (about 3.2 mW a capture macro and 6.4 mW a
+table at the main clock) and sign-off adds the specification's estimates
+of 3 mW and 4 mW to each instance on top. The signed-off power and drop
+therefore err high. The top's power budget takes the block's power with
+the estimates in place of the views' own SRAM power, which ``make
+power-estimate`` computes from sign-off's per-instance table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off power
+     - with the SRAM estimates
+     - drop on VDD, VSS
+   * - ``dpd``
+     - 122.5 mW
+     - 71.7 mW
+     - 1.24%, 0.97%
+   * - ``dpd_final``
+     - 124.0 mW
+     - 73.2 mW
+     - 1.29%, 0.97%
+
+All are estimates, at TT without glitch power, from run clean7.
 
 Spare cells
 -----------

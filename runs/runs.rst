@@ -7,7 +7,7 @@ the uncertainty in, and ideal clocks until the clock tree is built. Hold
 is at FF. Area is the placed standard-cell area without taps. The record
 of each deciding run is in the file named in the last column.
 
-runs/signoff.csv holds the main figures of both revisions from run clean5. The sign-off
+runs/signoff.csv holds the main figures of both revisions from run clean7. The sign-off
 command writes it in ``make signoff SIGNOFF_FLAGS=--record`` and checks
 every later whole run against it within 2%.
 
@@ -221,6 +221,42 @@ every later whole run against it within 2%.
      - 4
      - make signoff --release from a clean checkout, both revisions
        SIGNOFF PASS, record checked
+     - +34.7, final +63.0
+     - 0
+     - +7.9, final +8.1 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, final 51,252
+     - signoff-release.rst
+   * - p2, f2
+     - 9f9b58d
+     - 4
+     - sign-off power and ir only, on clean6's layouts with the workload
+       run's new window: 122.5 and 124.0 mW, VDD drop 1.24% and 1.29%
+     - as clean6
+     - 0
+     - as clean6
+     - 0
+     - as clean6
+     - 49,529, final 51,252
+     - signoff-power.rst
+   * - ct1
+     - trial on a copy of clean6's base
+     - 4
+     - root buffer of ``clk`` moved beside its port, tree to finish:
+       insertion 348 ps mean at SS, against 402; not taken
+     - +19.8 (flow's own, after the ECO)
+     - 0
+     - +9.7
+     - 0
+     - not run
+     - 49,529
+     - clock-trees.rst
+   * - clean7
+     - 697b7e1
+     - 4
+     - make signoff --record from a clean checkout, both revisions
+       SIGNOFF PASS, record written
      - +34.7, final +63.0
      - 0
      - +7.9, final +8.1 (FF)

@@ -1,6 +1,35 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+Run clean7 was ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8`` on a
+clean checkout of commit 697b7e1, in 66 minutes. Since release 1.0 the
+workload run starts a round at full rate and both configurations take
+power over its CORRELATE phase (runs/signoff-power.rst), and the own
+checks of each revision include the power estimate and the drop maps.
+The RTL, the layout scripts and the views are those of release 1.0, and
+both layouts came out byte for byte as in run clean6. The record was
+written anew; against release 1.0 only the window's FIGURE lines and
+``power_mw`` changed.
+
+::
+
+    PASS dpd signoff: SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd power-estimate
+    PASS dpd power-estimate-bad
+    PASS dpd drop-maps
+    PASS dpd_final power-estimate
+    PASS dpd_final drop-maps
+
+Every own check of both revisions passed, 14 for the base and 11 for the
+final revision. The figures of the README come from this run.
+
+Release 1.0
+-----------
+
 Run clean5 was ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8`` on a
 clean checkout of commit c248e78. It built the base, signed it off, ran
 the base's own checks, built the final revision from the base's grid,

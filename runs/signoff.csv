@@ -2,8 +2,8 @@ name,figure,value
 dpd,bench_latency_cycles,10
 dpd,bench_passthrough_cycles,2
 dpd,bench_sample_rate_msps,1125
-dpd,bench_workload_from_ns,129199
-dpd,bench_workload_to_ns,134532
+dpd,bench_workload_from_ns,129742
+dpd,bench_workload_to_ns,131782
 dpd,cell_area_um2,7905.74
 dpd,core_area_um2,18681.1
 dpd,die_area_um2,19744.8
@@ -13,7 +13,7 @@ dpd,exceptions,18
 dpd,hold_slack_ns,0.007949
 dpd,max_delays_ns,0.8888
 dpd,period_ns,0.8888
-dpd,power_mw,96.0847
+dpd,power_mw,122.513
 dpd,setup_slack_ns,0.034736
 dpd,synth_cells,41260
 dpd,timed_endpoints,36518
@@ -21,8 +21,8 @@ dpd,wire_length_um,419331
 dpd_final,bench_latency_cycles,10
 dpd_final,bench_passthrough_cycles,2
 dpd_final,bench_sample_rate_msps,1125
-dpd_final,bench_workload_from_ns,129199
-dpd_final,bench_workload_to_ns,134532
+dpd_final,bench_workload_from_ns,129982
+dpd_final,bench_workload_to_ns,132022
 dpd_final,cell_area_um2,8197.52
 dpd_final,cell_utilisation_pct,55.582
 dpd_final,core_area_um2,18681.1
@@ -33,7 +33,7 @@ dpd_final,exceptions,18
 dpd_final,hold_slack_ns,0.00808
 dpd_final,max_delays_ns,0.8888
 dpd_final,period_ns,0.8888
-dpd_final,power_mw,96.0922
+dpd_final,power_mw,123.966
 dpd_final,setup_slack_ns,0.063033
 dpd_final,synth_cells,43424
 dpd_final,timed_endpoints,37484

@@ -117,9 +117,10 @@ def main():
         f"     - {cells_mw + own_mw:.2f}",
         f"     - {estimate_mw:.2f}",
         "",
-        f"Sign-off's power_mw is {signoff_mw:.2f} mW: the views' SRAM power plus the specification's "
-        f"estimate of {added_mw:.2f} mW added to each macro instance. With the estimates in place of the "
-        f"views' own SRAM power the block draws {estimate_mw:.2f} mW (estimate).",
+        f"Sign-off's power_mw is {signoff_mw:.2f} mW: the table's {cells_mw + own_mw:.2f} mW, which holds "
+        f"the views' own SRAM power, and on top of it the specification's estimate for each macro instance, "
+        f"{added_mw:.2f} mW in all. With the estimates in place of the views' own SRAM power the block "
+        f"draws {estimate_mw:.2f} mW (estimate).",
         "",
     ]
     out.parent.mkdir(parents=True, exist_ok=True)
