@@ -65,9 +65,10 @@ project's Liberty check (``check-liberty``) times a sample of ports on
 every interface at SS and FF, in the flat netlist with its SPEF and in a
 wrapper around the model, and fails beyond 5 ps.
 
-Both revisions of release 1.1 come from the commit that records run
-clean7, which built and signed them off from a clean checkout of 697b7e1
-and wrote the record (runs/signoff-release.rst). The layouts and views
+Both revisions of release 1.1 come from commit a6d1f9a. Run clean7 built
+and signed them off from a clean checkout of 697b7e1 and wrote the
+record, and run clean8 repeated it on a6d1f9a with ``--release``
+(runs/signoff-release.rst). The layouts and views
 are those of release 1.0 (commit 9a07b10), byte for byte. Release 1.1
 changed the workload over which power and drop are taken, and the notes
 on power and clocks.

@@ -514,7 +514,7 @@ report, a review or a failing test, given in its commit.
 Status
 ------
 
-Release 1.1 is the commit that records run clean7. The base revision
+Release 1.1 is commit a6d1f9a. The base revision
 ``dpd`` and the final revision ``dpd_final`` are both signed off on the
 frozen 2:1 outline (runs/signoff-release.rst), with power and static drop
 taken at the sustained workload (runs/signoff-power.rst). Release 1.0 was

@@ -264,3 +264,15 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 49,529, final 51,252
      - signoff-release.rst
+   * - clean8
+     - a6d1f9a, release 1.1
+     - 4
+     - make signoff --release from a clean checkout, both revisions
+       SIGNOFF PASS, record checked
+     - +34.7, final +63.0
+     - 0
+     - +7.9, final +8.1 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, final 51,252
+     - signoff-release.rst

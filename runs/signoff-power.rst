@@ -20,7 +20,8 @@ works with taps of 300, −120, 40 and −10 during the window. After the
 window the table updates finish at the line's rate and the round is
 checked against the model, coefficients and sampled table entries
 included. Both configurations set ``[power]`` to the FIGURE names
-``workload_from_ns`` and ``workload_to_ns``.
+``workload_from_ns`` and ``workload_to_ns``. The bench's runs take 23.9 s
+together in sign-off's count (16.2 s before), within its 40 s.
 
 CORRELATE is the busiest phase. Power runs on the layout of run clean6
 with fixed windows gave:

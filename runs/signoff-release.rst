@@ -27,6 +27,21 @@ written anew; against release 1.0 only the window's FIGURE lines and
 Every own check of both revisions passed, 14 for the base and 11 for the
 final revision. The figures of the README come from this run.
 
+Run clean8 was ``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8`` on
+a clean checkout of commit a6d1f9a, release 1.1, in 63 minutes. Sign-off
+applied the release bars and compared every main figure with the record
+of run clean7. Both layouts were again byte for byte those of clean6 and
+clean7.
+
+::
+
+    PASS dpd signoff: SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of both revisions passed again. ``bash .ci/run`` on a
+clean clone of a6d1f9a with an empty ``HOME`` gave 31 passed, 0 failed,
+in about 14 minutes.
+
 Release 1.0
 -----------
 
