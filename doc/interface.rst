@@ -545,10 +545,47 @@ Freeze handshake
      - ``frz_req`` stays low until ``frz_ack`` has fallen and ``GAP``
        cycles have passed
 
+Metal revision
+--------------
+
+The metal revision ``dpd_metal1`` is the base revision with one change to
+``STATUS.CAUSE``, made in the metal layers with the spare cells. Its ports,
+timing, register map and every other behaviour are the base's. Its ``ID``
+row reads revision 0x11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 4450_110M
+     - [31:16] 0x4450, [15:8] revision 0x11, [7:0] ``MEMORY_DEPTH``
+
+``CAUSE`` is cleared when a round completes. It reads 0 from the edge that
+ends the round's COMMIT until the next abort sets it, so a nonzero
+``CAUSE`` always belongs to the last round that ended. An abort still sets
+``CAUSE`` as in the base revision, and ``rst_n`` still clears it.
+
+A COMMIT and an abort never meet in one cycle, since COMMIT cannot be
+aborted. An abort in the last UPDATE cycle wins over the completion, so
+the round ends without a COMMIT and ``CAUSE`` keeps the new cause. With
+``LOOP`` set, the round that follows a COMMIT starts with ``CAUSE`` at 0,
+and an abort of that round sets it again. A ``STATUS`` read is a snapshot
+of one cycle: a read that returns ``STATE`` COMMIT returns the ``CAUSE``
+and ``ROUNDS`` from before the completion, and a read one cycle later
+returns ``CAUSE`` 0 with ``ROUNDS`` incremented.
+
 Final revision
 --------------
 
-The final revision ``dpd_final`` has the same ports, timing and behaviour,
+The final revision ``dpd_final`` has the same ports, timing and behaviour
+as the metal revision, with its rule for ``CAUSE``,
 and adds the residue whitening filter (Maladin-DPD block plan, section
 Whitening filter). Its register map differs from the base's in the rows
 below, which replace the ``ID`` row and the reserved row at 0x040 to 0x04C.
@@ -568,8 +605,8 @@ revision reserved. They are shared by the pairs.
    * - 0x000
      - ``ID``
      - RO
-     - 4450_020M
-     - [31:16] 0x4450, [15:8] revision 0x02, [7:0] ``MEMORY_DEPTH``
+     - 4450_120M
+     - [31:16] 0x4450, [15:8] revision 0x12, [7:0] ``MEMORY_DEPTH``
    * - 0x040
      - ``WHITEN_COEF0``
      - RW locked
