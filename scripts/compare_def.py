@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Compare the outline, pins, memory macros and power grid of two DEF files."""
+"""Compare the outline, pins, memory macros and power grid of two DEF files, and with --cells every
+component's master, status, place and orientation."""
 
 import argparse
 import collections
@@ -217,7 +218,7 @@ class Reader:
             self.fail(number, f"pin {name}: unreadable {keyword} {' '.join(tokens)}")
         return (keyword, layer, tuple(extra), tuple(points))
 
-    def components(self, lines, expected):
+    def components(self, lines, expected, cells=False):
         macros = {}
         count = 0
         for number, tokens in statements(lines, self.path, "COMPONENTS"):
@@ -225,7 +226,7 @@ class Reader:
                 self.fail(number, f"unreadable component: {' '.join(tokens[:6])}")
             count += 1
             name, master = tokens[1], tokens[2]
-            if master not in MACROS:
+            if master not in MACROS and not cells:
                 continue
             place = None
             index = 3
@@ -367,7 +368,7 @@ class Reader:
         return found
 
 
-def read_def(path):
+def read_def(path, cells=False):
     reader = Reader(path)
     header, sections, expected = read_sections(path, ("PINS", "COMPONENTS", "SPECIALNETS"))
     die, core, rows = reader.header(header)
@@ -377,7 +378,7 @@ def read_def(path):
         "core": core,
         "rows": rows,
         "pins": reader.pins(sections["PINS"], expected["PINS"]),
-        "macros": reader.components(sections["COMPONENTS"], expected["COMPONENTS"]),
+        "macros": reader.components(sections["COMPONENTS"], expected["COMPONENTS"], cells),
         "supplies": reader.special_nets(sections["SPECIALNETS"], expected["SPECIALNETS"]),
     }
 
@@ -424,12 +425,13 @@ def compare(a, b):
 
     for name in sorted(set(a["macros"]) | set(b["macros"])):
         left, right = a["macros"].get(name), b["macros"].get(name)
+        kind = "macro" if (left or right)[0] in MACROS else "cell"
         if left is None or right is None:
-            differences.append(f"macro {name}: only in {'B' if left is None else 'A'}")
+            differences.append(f"{kind} {name}: only in {'B' if left is None else 'A'}")
             continue
         for label, index in (("master", 0), ("status", 1), ("location", 2), ("orientation", 3)):
             if left[index] != right[index]:
-                differ(f"macro {name} {label}", left[index], right[index])
+                differ(f"{kind} {name} {label}", left[index], right[index])
 
     for name in SUPPLIES:
         left, right = a["supplies"].get(name), b["supplies"].get(name)
@@ -458,10 +460,11 @@ def main():
                "section that is compared can't be parsed.")
     parser.add_argument("def_a")
     parser.add_argument("def_b")
+    parser.add_argument("--cells", action="store_true", help="compare every component, not only the macros")
     arguments = parser.parse_args()
     try:
-        a = read_def(arguments.def_a)
-        b = read_def(arguments.def_b)
+        a = read_def(arguments.def_a, arguments.cells)
+        b = read_def(arguments.def_b, arguments.cells)
     except Unreadable as error:
         print(f"ERROR {error}")
         return 2
@@ -470,7 +473,7 @@ def main():
     differences = compare(a, b)
     for line in differences:
         print(f"DIFF {line}")
-    counts = (f"{len(a['pins'])} pins, {len(a['macros'])} macros, "
+    counts = (f"{len(a['pins'])} pins, {len(a['macros'])} {'components' if arguments.cells else 'macros'}, "
               f"{sum(sum(net['wires'].values()) for net in a['supplies'].values())} supply wires")
     if differences:
         print(f"def compare: {len(differences)} differences between {arguments.def_a} and {arguments.def_b}")
