@@ -8,7 +8,8 @@ none, and the test or run that covers it. Bench runs are named by their
 plusargs. A second reading of the plan added findings 15 to 19. The
 whitening filter of the final revision was reviewed the same way, from
 the statement of work and the filter's specification alone, and added
-findings 20 and 21. Both were fixed in the specification.
+findings 20 and 21. Both were fixed in the specification. Finding 22 is
+the change of the metal revision, with the test of each case it raises.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +194,21 @@ findings 20 and 21. Both were fixed in the specification.
      - ``test=whiten_control`` (reads after power-up, after ``rst_n`` in
        CORRELATE and after ``presetn`` alone in CORRELATE); ``test=resets``
        (reset values after each reset)
+   * - 22
+     - ``STATUS.CAUSE`` holds the last abort's cause until ``rst_n``. After
+       an aborted round, a later round that completes leaves the old cause
+       in place, so software that polls ``STATUS`` reads a completed round
+       as aborted.
+     - medium
+     - The metal and final revisions clear ``CAUSE`` at the edge that ends
+       COMMIT, and an abort sets it as before. COMMIT is one cycle and
+       cannot be aborted, so the two never meet.
+     - ``test=cause_clear``: an aborted then a completed round;
+       an abort in a later round; ``LOOP`` over several rounds; an abort in
+       the WAIT right after a COMMIT; an abort in the last UPDATE cycle,
+       before COMMIT; ``rst_n`` in mid-round; ``STATUS`` reads whose
+       snapshot falls in the cycle of the clear and in the one after;
+       the ``ID`` value
 
 Cases worked through the filter without a fault: widths and saturation
 with full-scale residues and the largest taps of both signs, the exact

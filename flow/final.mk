@@ -25,7 +25,7 @@ final-layout: final-start
 FINAL_DESIGN = $(FINAL_DIR)/src/design_final.json
 .PHONY: final-design
 final-design:
-	python3 eco/final_design.py $(FINAL_DIR)/src $(FINAL_DESIGN)
+	python3 eco/revision_design.py $(FINAL_DIR)/src $(FINAL_DESIGN) FINAL_CASES='"{source}/tests/cases/final/"'
 
 # the whole final revision: sources, synthesis and the layout on the base's grid
 FINAL_BUILD = final-sources final-design final-synth final-layout

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Design description of the final revision, for sign-off from the repository's root.
+"""Design description of a patched revision, for sign-off from the repository's root.
 
-usage: final_design.py SOURCE_DIR OUT_JSON
+usage: revision_design.py SOURCE_DIR OUT_JSON [NAME=VALUE ...]
+
+Each NAME=VALUE becomes a define of the bench, with {source} in VALUE replaced by SOURCE_DIR.
 """
 
 import json
@@ -9,9 +11,15 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
     source, out = sys.argv[1].rstrip("/"), sys.argv[2]
+    defines = {}
+    for argument in sys.argv[3:]:
+        name, separator, value = argument.partition("=")
+        if not separator or not name:
+            sys.exit(f"define {argument!r} is not NAME=VALUE\n{__doc__}")
+        defines[name] = value.replace("{source}", source)
     design = json.load(open(f"{source}/design.json"))
 
     # sources and the bench's files from the patched copy; the specification is the repository's own
@@ -19,7 +27,8 @@ def main():
     bench = design["bench"]
     bench["files"] = [f"{source}/{name}" for name in bench["files"]]
     bench["data"] = [f"{source}/{name}" for name in bench["data"]]
-    bench["defines"] = {"FINAL_CASES": f'"{source}/tests/cases/final/"'}
+    if defines:
+        bench["defines"] = defines
     design["model"] = f"{source}/{design['model']}"
     json.dump(design, open(out, "w"), indent=2)
     print(f"wrote {out}: {len(design['files'])} sources, {len(bench['plusargs'])} bench runs")
