@@ -146,13 +146,14 @@ clean-layout:
 # the whole build to GDS, the sign-off command and the project's own checks, for each revision
 # Every check runs even when one before it failed, so that one run lists all that is left to do. Without
 # a complete build nothing is judged, because older layouts may still lie in the build folder. An open
-# verdict, whose failures all stand in the pending list, fails nothing here. The final revision starts from
-# the base's layout, so it is built only after the base's build passed.
+# verdict, whose failures all stand in the pending list, fails nothing here. The metal and final revisions
+# start from the base's layout, so they are built only after the base's build passed.
 SIGNOFF_LOGS = $(CHECKS_DIR)/signoff
 SIGNOFF_BUILD = synth detail cts route eco finish gds power-sources views-rebuilt
 OWN_CHECKS = scan-shift:NETLIST=$(FINAL_NETLIST) xprop:NETLIST=$(FINAL_NETLIST) vt-share:DEF=$(FINAL_DEF) \
   check-floorplan:CHECK_DEF=$(FINAL_DEF) check-outline-bad clock-report worst-paths views check-liberty \
   check-liberty-bad compare-def-bad power-estimate power-estimate-bad drop-maps
+METAL1_SIGNOFF_BUILD = metal1-sources metal1-design metal1-synth metal1-layout metal1-views-rebuilt
 FINAL_SIGNOFF_BUILD = $(FINAL_BUILD) final-views-rebuilt
 FINAL_SIGNOFF_CHECKS = $(FINAL_OWN_CHECKS) final-views final-check-liberty
 
@@ -197,9 +198,11 @@ signoff:
 	@failed=0; summary=""; built=0; \
 	  $(call signoff_revision,dpd,$(SIGNOFF_BUILD),signoff/dpd.toml,build/signoff/dpd,$(OWN_CHECKS)); \
 	  if [ $$built -eq 1 ]; then \
+	    $(call signoff_revision,dpd_metal1,$(METAL1_SIGNOFF_BUILD),signoff/dpd_metal1.toml,build/signoff/dpd_metal1,$(METAL1_OWN_CHECKS)); \
+	    built=1; \
 	    $(call signoff_revision,dpd_final,$(FINAL_SIGNOFF_BUILD),signoff/dpd_final.toml,build/signoff/dpd_final,$(FINAL_SIGNOFF_CHECKS)); \
 	  else \
-	    summary="$$summary|SKIP dpd_final, whose layout starts from the base's"; \
+	    summary="$$summary|SKIP dpd_metal1 and dpd_final, whose layouts start from the base's"; \
 	  fi; \
 	  echo "=== summary"; \
 	  echo "$$summary" | tr '|' '\n' | sed '/^$$/d'; \
@@ -207,4 +210,6 @@ signoff:
 
 include flow/views.mk
 include eco/eco.mk
+include eco/metal1.mk
 include flow/final.mk
+include flow/metal1.mk
