@@ -1,19 +1,23 @@
 Maladin-DPD hand-off
 ====================
 
-Two revisions of the block are delivered on one outline. The base
-revision ``dpd`` ships first. The final revision ``dpd_final`` adds the
-residue whitening filter and replaces it in the same slot of the PHY's
-top, on the same pins, macros and power grid. Both are hardened flat and
-signed off against the same limits (signoff/dpd.limits.toml).
+Three levels of the block are delivered on one outline. The base
+revision ``dpd`` ships first. The metal revision ``dpd_metal1`` is the
+base with a fix to ``STATUS.CAUSE`` made in metal with the spare cells,
+and the ``ID`` revision 0x11. The final revision ``dpd_final`` takes the
+same fix and adds the residue whitening filter. Each replaces the one
+before it in the same slot of the PHY's top, on the same pins, macros and
+power grid. All three are hardened flat and signed off against the same
+limits (signoff/dpd.limits.toml).
 
 Deliverables
 ------------
 
-``make views`` builds the views of the base in ``build/views/dpd``, and
-``make final-views`` those of the final revision in
-``build/views/dpd_final``. ``make signoff`` runs both after the sign-off
-of each revision.
+``make views`` builds the views of the base in ``build/views/dpd``,
+``make metal1-views`` those of the metal revision in
+``build/views/dpd_metal1``, and ``make final-views`` those of the final
+revision in ``build/views/dpd_final``. ``make signoff`` builds each set
+after the sign-off of its level.
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +69,32 @@ project's Liberty check (``check-liberty``) times a sample of ports on
 every interface at SS and FF, in the flat netlist with its SPEF and in a
 wrapper around the model, and fails beyond 5 ps.
 
-Both revisions of release 1.1 come from commit a6d1f9a. Run clean7 built
-and signed them off from a clean checkout of 697b7e1 and wrote the
-record, and run clean8 repeated it on a6d1f9a with ``--release``
-(runs/signoff-release.rst). The layouts and views
-are those of release 1.0 (commit 9a07b10), byte for byte. Release 1.1
-changed the workload over which power and drop are taken, and the notes
-on power and clocks.
+The three levels of release 1.2 were built and signed off by run clean9
+from a clean checkout of commit bbfbbe7, which wrote the record
+(runs/signoff-release.rst). The base's layout and views are those of
+releases 1.0 and 1.1, byte for byte. The metal revision is new, and the
+final revision was laid out again with the metal revision's change under
+its own, so its views changed.
+
+Metal revision in place of the base
+-----------------------------------
+
+The metal revision's layout is the base's routed database with six spare
+gates of one kit in the east strip rewired and 13 nets routed again
+(runs/signoff-metal1.rst). Cells, fill, the clock tree, pins and every
+layer from V5 up are the base's, so only the masks M1 to M5 and V1 to V4
+change. Its LEF, pin order and scan-chain file equal the base's byte for
+byte, since no pin, cell or chain moved. Its timing models differ from
+the base's by at most 0.03 ps, from the coupling of the new wires near
+the port paths, so its insertion delays are the base's.
+
+When the top takes the metal revision in place of the base, it reads the
+new netlist, GDS and parasitics, and runs its flat timing, DRC and LVS
+again. Its clock tree, floorplan and power grid stay as they are.
+Software sees ``ID`` revision 0x11, and ``STATUS.CAUSE`` reads 0 after a
+round completes (Maladin-DPD interface, section Metal revision). The
+integration notes' spare-cell list loses six gates of kit
+``spare_east_420``.
 
 Integration assumptions
 -----------------------
@@ -87,47 +110,50 @@ the end of its clock tree path. At a 20 ps edge on the clock pin:
 
    * - clock
      - corner
-     - ``dpd``
+     - ``dpd`` and ``dpd_metal1``
      - ``dpd_final``
    * - ``clk``
      - SS
      - 319 to 359 ps
-     - 282 to 317 ps
+     - 310 to 350 ps
    * - ``clk``
      - TT
      - 238 to 268 ps
-     - 207 to 236 ps
+     - 225 to 259 ps
    * - ``clk``
      - FF
      - 190 to 217 ps
-     - 160 to 193 ps
+     - 175 to 208 ps
    * - ``pclk``
      - SS
      - 106 to 114 ps
-     - 122 to 132 ps
+     - 78 to 84 ps
    * - ``pclk``
      - TT
      - 80 to 88 ps
-     - 93 to 102 ps
+     - 60 to 66 ps
    * - ``pclk``
      - FF
      - 65 to 73 ps
-     - 77 to 83 ps
+     - 49 to 55 ps
 
 Sign-off reads more, because its constraints drive each clock port from
 a ``BUFx2``: the mean ``clk`` insertion delay at SS, TT and FF is 407,
-291 and 226 ps in the base and 303, 223 and 178 ps in the final
-revision, and ``pclk``'s is 113, 84 and 68 ps and 131, 98 and 80 ps (run
-clean7). The base's ``clk`` root buffer lies 104 µm from its port, so
-its ``clk`` pin carries 16.4 fF against the final revision's 1.6 fF, and
-a weak driver loses most of the difference there (runs/clock-trees.rst).
+291 and 226 ps in the base and the metal revision and 357, 257 and 200
+ps in the final revision, and ``pclk``'s is 113, 84 and 68 ps and 106,
+76 and 60 ps (run clean9). The base's ``clk`` root buffer lies 104 µm
+from its port, so its ``clk`` pin carries 16.4 fF, and a weak driver
+loses much of its delay there (runs/clock-trees.rst, which compares the
+trees of release 1.1).
 
-When the top swaps the base for the final revision, the final revision's
-``clk`` registers are clocked 37 to 42 ps earlier at SS for the same edge
-at the pin, 31 to 33 ps at TT and 24 to 30 ps at FF, and its ``pclk``
-registers 10 to 19 ps later. The top must balance its tree again with the
-final revision's models at every corner, rather than carry one offset
-over, and time its interfaces to the block again.
+The metal revision's clock tree is the base's, untouched, and its models
+differ from the base's by at most 0.03 ps. When the top swaps the base or
+the metal revision for the final revision, the final revision's ``clk``
+registers are clocked 9 ps earlier at SS for the same edge at the pin, 9
+to 13 ps at TT and 9 to 15 ps at FF, and its ``pclk`` registers 28 to 30
+ps, 20 to 22 ps and 16 to 18 ps earlier. The top must balance its tree
+again with the final revision's models at every corner, rather than
+carry one offset over, and time its interfaces to the block again.
 
 Resets. ``rst_n`` and ``presetn`` are asynchronous and must stay low for at
 least 8 ``pclk`` cycles with both clocks running.
@@ -143,20 +169,23 @@ arrays at each crossing with an M7 strap of the same net, and M9 straps at
 most 21.6 µm apart (Maladin-DPD integration notes, section Supplies). The
 block's share of the 3% static-drop limit is 1.5%, and the top's grid must
 keep the drop at the crossings within the other 1.5%. Sign-off's power
-(122.5 mW for the base, 124.0 mW for the final revision, at the
-sustained workload) counts the SRAMs twice, the views' own SRAM power and
-the specification's estimates on top, so it and the drop taken at it err
-high. The top's power budget takes 71.7 mW and 73.2 mW, the power with
-the specification's SRAM estimates in place of the views' own (``make
+(122.5 mW for the base and the metal revision, 123.8 mW for the final
+revision, at the sustained workload) counts the SRAMs twice, the views'
+own SRAM power and the specification's estimates on top, so it and the
+drop taken at it err high. The top's power budget takes 71.7 mW and 73.1
+mW, the power with the specification's SRAM estimates in place of the
+views' own (``make
 power-estimate``, integration notes, section Supplies).
 
 Pins. The pin order file gives each pin's edge, order and layer as the
-floorplan places it. Both revisions have the same pins, checked by
-``final-compare-def`` and by sign-off's ``frozen`` check.
+floorplan places it. The three levels have the same pins, checked by
+``final-compare-def``, ``metal1-compare-def`` and sign-off's ``frozen``
+check.
 
 Spares. Each revision carries 40 kits of spare cells (480 cells), listed
 by region in the integration notes, section Spare cells. The gates are
-``dont_touch`` with their inputs tied low.
+``dont_touch`` with their inputs tied low. The metal revision uses six
+gates of kit ``spare_east_420``, so 474 remain for its next change.
 
 Scan. Nine chains (eight on ``clk``, one on ``pclk``) shift with
 ``scan_en`` high at 100 MHz. The chain file gives each chain's ports,
@@ -178,14 +207,15 @@ together, and err high.
   (``make regs-faults``).
 - At M = 4 the clearing of the filter's history between pairs cannot be
   seen at the ports.
-- One control mutant (``basis_valid`` clear) survives in both revisions,
+- One control mutant (``basis_valid`` clear) survives in every level,
   shown unobservable by the proof of ``make prove-basis``.
 
 Rebuilding the views
 --------------------
 
-From a clean checkout, ``make signoff`` rebuilds both revisions, signs
-them off, and builds their views. For one revision on an existing layout,
-``make views`` or ``make final-views``. ``make views-install`` and ``make
+From a clean checkout, ``make signoff`` rebuilds the three levels, signs
+them off, and builds their views. For one level on an existing layout,
+``make views``, ``make metal1-views`` or ``make final-views``. ``make
+views-install``, ``make metal1-views-install`` and ``make
 final-views-install`` copy the LEF, Liberty, pin order and chain file into
 ``views/`` for a commit.

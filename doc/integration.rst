@@ -176,12 +176,16 @@ power-estimate`` computes from sign-off's per-instance table.
      - 122.5 mW
      - 71.7 mW
      - 1.24%, 0.97%
+   * - ``dpd_metal1``
+     - 122.5 mW
+     - 71.7 mW
+     - 1.24%, 0.97%
    * - ``dpd_final``
-     - 124.0 mW
-     - 73.2 mW
-     - 1.29%, 0.97%
+     - 123.8 mW
+     - 73.1 mW
+     - 1.23%, 0.97%
 
-All are estimates, at TT without glitch power, from run clean7.
+All are estimates, at TT without glitch power, from run clean9.
 
 Spare cells
 -----------

@@ -7,7 +7,7 @@ the uncertainty in, and ideal clocks until the clock tree is built. Hold
 is at FF. Area is the placed standard-cell area without taps. The record
 of each deciding run is in the file named in the last column.
 
-runs/signoff.csv holds the main figures of both revisions from run clean7. The sign-off
+runs/signoff.csv holds the main figures of the three levels from run clean9. The sign-off
 command writes it in ``make signoff SIGNOFF_FLAGS=--record`` and checks
 every later whole run against it within 2%.
 
@@ -276,3 +276,41 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 49,529, final 51,252
      - signoff-release.rst
+   * - m1-trial
+     - 3d36e40, on clean8's base
+     - 4
+     - metal revision's ECO on the routed base, sign-off of layout and
+       logic: equiv and rtl failed on the CAUSE registers until the RTL
+       wrote the clear ahead of the abort
+     - +34.7 (the base's)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, 6 spares rewired
+     - signoff-metal1.rst
+   * - f3-trial
+     - bbfbbe7, dev build
+     - 4
+     - final revision laid out again with the metal patch under its own,
+       sign-off of layout and logic all passed
+     - +25.3
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - see clean9
+     - signoff-metal1.rst
+   * - clean9
+     - bbfbbe7
+     - 4
+     - make signoff --record from a clean checkout, three levels SIGNOFF
+       PASS, record written
+     - +34.7, metal1 +34.7, final +25.3
+     - 0
+     - +7.9, metal1 +7.9, final +8.6 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, metal1 49,529, final 51,989
+     - signoff-release.rst
+

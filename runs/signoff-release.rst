@@ -1,6 +1,39 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Run clean9 was ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8`` on a
+clean checkout of commit bbfbbe7, in 95 minutes. It built, signed off and
+checked the three levels: the base, the metal revision by its ECO on the
+base's routed database (runs/signoff-metal1.rst), and the final revision
+laid out again with both patches. The base's layout came out byte for
+byte as in runs clean6 to clean8, and the metal revision's as in the
+trial on clean8's base. The record was written anew with a row set for
+``dpd_metal1``.
+
+::
+
+    PASS dpd signoff: SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS dpd_metal1 signoff: SIGNOFF PASS dpd_metal1: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_metal1 metal1-compare-def
+    PASS dpd_metal1 metal1-compare-def-bad
+    PASS dpd_metal1 metal1-spares
+    PASS dpd_metal1 metal1-spares-bad
+    PASS dpd_metal1 metal1-equivalence
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 30 passed; not applicable: antenna, levels, faults, record
+
+Every own check of the three levels passed, 15 for the base, 15 for the
+metal revision and 11 for the final revision. The figures of the README
+come from this run.
+
+Before it, a first start of the same run was stopped in the base's
+sign-off, because the committed views of the final revision were still
+those of release 1.1 and its ``rebuilt`` check would have failed; the
+views were rebuilt from the final revision's new layout and committed
+(bbfbbe7).
+
 Release 1.1
 -----------
 

@@ -23,18 +23,37 @@ dpd_final,bench_passthrough_cycles,2
 dpd_final,bench_sample_rate_msps,1125
 dpd_final,bench_workload_from_ns,129982
 dpd_final,bench_workload_to_ns,132022
-dpd_final,cell_area_um2,8197.52
-dpd_final,cell_utilisation_pct,55.582
+dpd_final,cell_area_um2,8265.17
+dpd_final,cell_utilisation_pct,56.0407
 dpd_final,core_area_um2,18681.1
 dpd_final,die_area_um2,19744.8
 dpd_final,die_aspect,2
 dpd_final,excepted_endpoints,352
 dpd_final,exceptions,18
-dpd_final,hold_slack_ns,0.00808
+dpd_final,hold_slack_ns,0.008641
 dpd_final,max_delays_ns,0.8888
 dpd_final,period_ns,0.8888
-dpd_final,power_mw,123.966
-dpd_final,setup_slack_ns,0.063033
-dpd_final,synth_cells,43424
+dpd_final,power_mw,123.803
+dpd_final,setup_slack_ns,0.025324
+dpd_final,synth_cells,43658
 dpd_final,timed_endpoints,37484
-dpd_final,wire_length_um,423851
+dpd_final,wire_length_um,429487
+dpd_metal1,bench_latency_cycles,10
+dpd_metal1,bench_passthrough_cycles,2
+dpd_metal1,bench_sample_rate_msps,1125
+dpd_metal1,bench_workload_from_ns,129742
+dpd_metal1,bench_workload_to_ns,131782
+dpd_metal1,cell_area_um2,7905.74
+dpd_metal1,core_area_um2,18681.1
+dpd_metal1,die_area_um2,19744.8
+dpd_metal1,die_aspect,2
+dpd_metal1,excepted_endpoints,352
+dpd_metal1,exceptions,18
+dpd_metal1,hold_slack_ns,0.007925
+dpd_metal1,max_delays_ns,0.8888
+dpd_metal1,period_ns,0.8888
+dpd_metal1,power_mw,122.513
+dpd_metal1,setup_slack_ns,0.034736
+dpd_metal1,synth_cells,41279
+dpd_metal1,timed_endpoints,36518
+dpd_metal1,wire_length_um,419366
