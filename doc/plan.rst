@@ -514,8 +514,10 @@ report, a review or a failing test, given in its commit.
 Status
 ------
 
-Release 1.1 is commit a6d1f9a. The base revision
-``dpd`` and the final revision ``dpd_final`` are both signed off on the
+Release 1.2 adds the metal revision ``dpd_metal1``, the base with
+``STATUS.CAUSE`` cleared at the end of COMMIT, made in metal with the
+spare cells (runs/signoff-metal1.rst). The base revision ``dpd``, the
+metal revision and the final revision ``dpd_final`` are signed off on the
 frozen 2:1 outline (runs/signoff-release.rst), with power and static drop
-taken at the sustained workload (runs/signoff-power.rst). Release 1.0 was
-commit 9a07b10.
+taken at the sustained workload (runs/signoff-power.rst). Release 1.1 was
+commit a6d1f9a and release 1.0 commit 9a07b10.
