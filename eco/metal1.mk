@@ -26,8 +26,8 @@ metal1-sources-bad:
 	rm -rf $(METAL1_DIR)/bad_sources
 	mkdir -p $(METAL1_BAD_BASE)
 	cp -a $(METAL1_FOLDERS) $(METAL1_BAD_BASE)/
-	sed -i 's/rounds <= rounds + 16/rounds <= rounds - 16/' $(METAL1_BAD_BASE)/rtl/dpd_seq.sv
-	grep -q 'rounds <= rounds - 16' $(METAL1_BAD_BASE)/rtl/dpd_seq.sv
+	sed -i "s/rounds <= 16'd0;/rounds <= 16'd1;/" $(METAL1_BAD_BASE)/rtl/dpd_seq.sv
+	grep -q "rounds <= 16'd1;" $(METAL1_BAD_BASE)/rtl/dpd_seq.sv
 	@if $(MAKE) --no-print-directory -f $(METAL1_MK) metal1-sources METAL1_SOURCE_BASE=$(METAL1_BAD_BASE) \
 	  METAL1_DIR=$(METAL1_DIR)/bad_sources METAL1_PATCH=$(abspath $(METAL1_PATCH)) > $(METAL1_DIR)/bad_sources/run.log 2>&1; then \
 	  echo "patch applied to a base it does not fit"; exit 1; \
