@@ -70,7 +70,8 @@ every interface at SS and FF, in the flat netlist with its SPEF and in a
 wrapper around the model, and fails beyond 5 ps.
 
 The three levels of release 1.2 were built and signed off by run clean9
-from a clean checkout of commit bbfbbe7, which wrote the record
+from a clean checkout of commit bbfbbe7, which wrote the record, and
+run clean10 repeated it with ``--release`` on commit 0634709, release 1.2
 (runs/signoff-release.rst). The base's layout and views are those of
 releases 1.0 and 1.1, byte for byte. The metal revision is new, and the
 final revision was laid out again with the metal revision's change under

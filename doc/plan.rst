@@ -514,7 +514,7 @@ report, a review or a failing test, given in its commit.
 Status
 ------
 
-Release 1.2 adds the metal revision ``dpd_metal1``, the base with
+Release 1.2, commit 0634709, adds the metal revision ``dpd_metal1``, the base with
 ``STATUS.CAUSE`` cleared at the end of COMMIT, made in metal with the
 spare cells (runs/signoff-metal1.rst). The base revision ``dpd``, the
 metal revision and the final revision ``dpd_final`` are signed off on the

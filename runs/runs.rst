@@ -313,4 +313,16 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 49,529, metal1 49,529, final 51,989
      - signoff-release.rst
+   * - clean10
+     - 0634709, release 1.2
+     - 4
+     - make signoff --release from a clean checkout, three levels SIGNOFF
+       PASS, record checked
+     - +34.7, metal1 +34.7, final +25.3
+     - 0
+     - +7.9, metal1 +7.9, final +8.6 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, metal1 49,529, final 51,989
+     - signoff-release.rst
 

@@ -24,11 +24,29 @@ trial on clean8's base. The record was written anew with a row set for
     PASS dpd_metal1 metal1-equivalence
     PASS dpd_final signoff: SIGNOFF PASS dpd_final: 30 passed; not applicable: antenna, levels, faults, record
 
-Every own check of the three levels passed, 15 for the base, 15 for the
+Every own check of the three levels passed, 14 for the base, 15 for the
 metal revision and 11 for the final revision. The figures of the README
 come from this run.
 
-Before it, a first start of the same run was stopped in the base's
+Run clean10 was ``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8`` on
+a clean checkout of commit 0634709, release 1.2, in about 95 minutes.
+Sign-off applied the release bars and compared every main figure with the
+record of run clean9. The three layouts were byte for byte those of
+clean9.
+
+::
+
+    PASS dpd signoff: SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS dpd_metal1 signoff: SIGNOFF PASS dpd_metal1: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of the three levels passed again. A first start of this
+run, on commit 592df2b, was stopped in the base's sign-off when CI on a
+clean clone of that commit failed the metal patch's bad-base case (34
+passed, 1 failed); the case was mended in 0634709 and the run started
+again.
+
+Before run clean9, a first start of the same run was stopped in the base's
 sign-off, because the committed views of the final revision were still
 those of release 1.1 and its ``rebuilt`` check would have failed; the
 views were rebuilt from the final revision's new layout and committed
