@@ -10,6 +10,8 @@ whitening filter of the final revision was reviewed the same way, from
 the statement of work and the filter's specification alone, and added
 findings 20 and 21. Both were fixed in the specification. Finding 22 is
 the change of the metal revision, with the test of each case it raises.
+Finding 23 is the speed grade ``dpd_fast``, with the run or check that
+answers each of its risks.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +211,25 @@ the change of the metal revision, with the test of each case it raises.
        before COMMIT; ``rst_n`` in mid-round; ``STATUS`` reads whose
        snapshot falls in the cycle of the clear and in the one after;
        the ``ID`` value
+   * - 23
+     - The speed grade runs the metal revision at 800 ps. Paths that hold
+       a macro's 218 ps clock to output or 50 ps setup have the least room.
+       The port budgets stay in ps, so the block's own share of each port
+       path shrinks by 88.8 ps. More SLVT cells and a shorter tree move
+       hold at FF and SS. Power rises with the clock on the base's grid.
+       The grade's settings could leak into the released levels' builds.
+     - high
+     - The grade has its own constraints, tree stage and settings by level,
+       and the base's files stay as they are. The base's layout timed at
+       800 ps gave the classes to close (plan, section Speed grade).
+     - Macro paths: the grade's sign-off timing and runs/signoff-fast.rst
+       (table and capture macro classes). Port paths: sign-off's port
+       budgets in ``func``. Hold: sign-off at FF and SS and the hold bar of
+       +5 ps. SLVT share: ``make vt-share`` on the grade. Power and drop:
+       the grade's sign-off power and drop at the sustained window, and
+       ``make power-estimate``. Released levels: the DEF of each is
+       compared with the one of release 1.2 after the release run
+       (runs/signoff-fast.rst)
 
 Cases worked through the filter without a fault: widths and saturation
 with full-scale residues and the largest taps of both signs, the exact

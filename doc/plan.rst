@@ -499,6 +499,101 @@ The table's read data arrives about 240 ps after the clock at SS with the
 10% derate of its typical-only view, which leaves stage 9 about 450 ps for
 the correction sum.
 
+Speed grade
+-----------
+
+The speed grade ``dpd_fast`` is the metal revision's function at 1.25 GHz,
+with ``clk`` at 800 ps, for the same slot in the PHY. Its RTL is the
+frozen base with the metal patch, so the grade is a layout job. It keeps
+the base's outline, pins, pin order, macros and supply grid, and takes a
+synthesis and a placement of its own at 800 ps.
+
+The plan rests on the base's own netlist and layout timed at 800 ps with
+the grade's constraints (``scripts/grade_paths.tcl``, summed by
+``scripts/path_classes.py``), once on the detailed placement with ideal
+clocks and once on the routed layout with its extracted parasitics and
+tree. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - placed: failing, worst
+     - routed: failing, worst
+     - cause
+   * - lane stage
+     - 67, −39.7 ps
+     - 196, −66.1 ps
+     - product and coefficient sums of stages 2 to 7, sized for 888.8 ps
+   * - table logic (lane sum to table address)
+     - 9, −25.4 ps
+     - 63, −59.8 ps
+     - the sum that addresses the table, in the same column
+   * - engine
+     - 8, −28.9 ps
+     - 59, −56.7 ps
+     - correlator products in the east strip
+   * - table macro
+     - 1, −8.1 ps
+     - 18, −44.6 ps
+     - address into the table (50 ps setup) and read data out of it
+       (218 ps clock to output) with one adder level behind it
+   * - capture macro
+     - 0, +142.5 ps
+     - 0, +12.1 ps
+     - the sequencer's enable to the capture macros
+   * - registers (clk side)
+     - 0, +28.3 ps
+     - 9, −27.0 ps
+     - register decode in the east strip
+   * - ports at the unchanged budgets
+     - 0, +67.8 ps
+     - 1, −23.9 ps
+     - ``dac_code`` of pair 3, whose DAC registers clock early on the
+       base's tree
+   * - pass-through
+     - 0, +89.6 ps
+     - 0, +50.5 ps
+     - one register stage at each edge
+   * - APB crossing at 800 ps
+     - 0, +557.8 ps
+     - 0, +561.7 ps
+     - data held behind a synchronized toggle
+   * - total
+     - 85 of 18,296 endpoints
+     - 346 of 18,296 endpoints
+     -
+
+No class misses by more than 9% of the period, and none is bound by a
+macro's clock to output alone, so the grade is planned to close by layout,
+with no change of the RTL or the floorplan:
+
+- Synthesis runs with the grade's constraints and the base's settings.
+  Its estimate at 800 ps missed by 53 ps on the engine, against 78 ps on
+  the register decode for the base at 888.8 ps.
+- Placement, repair and the tree run the base's stages with the grade's
+  constraints, so repair sizes the failing classes at their own period.
+- SLVT cells are taken by repair only, on the cells of paths that still
+  miss after sizing in LVT and RVT: the lane sums, the table address and
+  the engine's products. The base took 2.6% of its cells in SLVT, and the
+  grade is planned at under 10%, well within the specification's 25%.
+- The clock tree takes the root fix of trial ct1 (runs/clock-trees.rst),
+  in the grade's own tree stage: a root buffer that the builder leaves
+  more than 20 µm from its port moves beside it. The target is a mean
+  insertion delay at SS near the 348 ps of ct1, below the base's 407 ps,
+  with skew under 44 ps and the port registers within the base's 44 ps of
+  the mean. A root beside the port also removes the early clock of pair 3's
+  DAC registers that costs the base's port paths at 800 ps.
+- Regions and macros stay as they are. Every failing class lies inside a
+  lane column or the east strip, the macro paths miss by their logic and
+  not by their distance, and the capture macros keep 12 ps even on the
+  base's tree. A change of outline, pins or macros would also change what
+  the top sees.
+
+Hold is repaired with the base's 10 ps margin, at the fast and the slow
+corner. Power rises about in proportion to the clock, and the grid is the
+base's, so the static drop is expected near 1.4% against the block's 1.5%.
+
 RTL freeze
 ----------
 
