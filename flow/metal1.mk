@@ -96,7 +96,7 @@ metal1-timing: $(METAL1_RESULTS)/11_metal1.odb
 .PHONY: metal1-equivalence
 metal1-equivalence:
 	$(MAKE) --no-print-directory equivalence NETLIST=$(METAL1_NETLIST) EQUIV_DIR=$(METAL1_DIR)/equivalence \
-	  EQCHECK_HINTS=$(METAL1_DIR)/synth/stages \
+	  SYNTH_DIR=$(METAL1_DIR)/synth \
 	  SYNTH_FILES="$$(cd $(METAL1_DIR)/src && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
 	  | tr ' ' '\n' | sed 's|^|$(METAL1_DIR)/src/|' | tr '\n' ' ')"
 
@@ -118,7 +118,7 @@ metal1-check-liberty:
 METAL1_OWN_CHECKS = metal1-compare-def metal1-compare-def-bad metal1-spares metal1-spares-bad metal1-equivalence \
   scan-shift:NETLIST=$(METAL1_NETLIST):SCAN_DIR=$(CHECKS_DIR)/metal1_scan_shift \
   xprop:NETLIST=$(METAL1_NETLIST):RTL_DESIGN=$(METAL1_DIR)/src/design_metal1.json:XPROP_DIR=$(CHECKS_DIR)/metal1_xprop \
-  vt-share:DEF=$(METAL1_DEF) \
+  vt-share:DEF=$(METAL1_DEF):VT_NAME=vt_share_metal1 \
   check-floorplan:CHECK_DEF=$(METAL1_DEF) \
   clock-report:CLOCK_DEF=$(METAL1_DEF):REPORTS_DIR=$(METAL1_REPORTS) \
   worst-paths:PATHS_RUN=build/signoff/dpd_metal1:PATHS_OUT=build/paths/worst_paths_metal1.rst \
