@@ -168,7 +168,7 @@ else \
 fi; \
 if [ $$built -eq 1 ]; then \
   echo "=== $(1) signoff"; \
-  signoff run $(3) --out $(4) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1)_signoff.log 2>&1; \
+  signoff run $(3) --out $(4) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1)_signoff.log 2>&1; \
   status=$$?; \
   verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1)_signoff.log); \
   cat $(SIGNOFF_LOGS)/$(1)_signoff.log; \
@@ -192,24 +192,69 @@ else \
 fi
 endef
 
-.PHONY: signoff
+# The metal revision, the final revision and the speed grade start from the base's layout, so they are built
+# only after the base's build passed. The four levels are then built and signed off side by side, each with
+# SIGNOFF_THREADS for the sign-off command, and their outputs are printed in turn once all have ended.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_LEVELS = dpd dpd_metal1 dpd_final dpd_fast
+LEVEL_BUILD_dpd = $(SIGNOFF_BUILD)
+LEVEL_CHECKS_dpd = $(OWN_CHECKS)
+LEVEL_BUILD_dpd_metal1 = $(METAL1_SIGNOFF_BUILD)
+LEVEL_CHECKS_dpd_metal1 = $(METAL1_OWN_CHECKS)
+LEVEL_BUILD_dpd_final = $(FINAL_SIGNOFF_BUILD)
+LEVEL_CHECKS_dpd_final = $(FINAL_SIGNOFF_CHECKS)
+LEVEL_BUILD_dpd_fast = $(FAST_BUILD)
+LEVEL_CHECKS_dpd_fast = $(FAST_OWN_CHECKS)
+
+.PHONY: signoff signoff-base-build $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
-	@failed=0; summary=""; built=0; \
-	  $(call signoff_revision,dpd,$(SIGNOFF_BUILD),signoff/dpd.toml,build/signoff/dpd,$(OWN_CHECKS)); \
-	  if [ $$built -eq 1 ]; then \
-	    $(call signoff_revision,dpd_metal1,$(METAL1_SIGNOFF_BUILD),signoff/dpd_metal1.toml,build/signoff/dpd_metal1,$(METAL1_OWN_CHECKS)); \
-	    built=1; \
-	    $(call signoff_revision,dpd_final,$(FINAL_SIGNOFF_BUILD),signoff/dpd_final.toml,build/signoff/dpd_final,$(FINAL_SIGNOFF_CHECKS)); \
+	@echo "=== base build"; \
+	  if $(MAKE) --no-print-directory $(SIGNOFF_BUILD) $(CELL_MODELS) > $(SIGNOFF_LOGS)/base_build.log 2>&1; then \
+	    echo "PASS base build" > $(SIGNOFF_LOGS)/summary_build.txt; \
+	    for level in $(SIGNOFF_LEVELS); do \
+	      $(MAKE) --no-print-directory signoff-level-$$level > $(SIGNOFF_LOGS)/$$level.out 2>&1 & \
+	    done; \
+	    wait; \
+	    echo "=== released layouts" > $(SIGNOFF_LOGS)/released.out; \
+	    if $(MAKE) --no-print-directory check-released check-released-bad >> $(SIGNOFF_LOGS)/released.out 2>&1; then \
+	      echo "PASS released layouts, byte for byte release 1.2's" >> $(SIGNOFF_LOGS)/summary_build.txt; \
+	    else \
+	      echo "FAIL released layouts, see $(SIGNOFF_LOGS)/released.out" >> $(SIGNOFF_LOGS)/summary_build.txt; \
+	    fi; \
 	  else \
-	    summary="$$summary|SKIP dpd_metal1 and dpd_final, whose layouts start from the base's"; \
+	    tail -n 30 $(SIGNOFF_LOGS)/base_build.log; \
+	    echo "FAIL base build, see $(SIGNOFF_LOGS)/base_build.log" > $(SIGNOFF_LOGS)/summary_build.txt; \
+	    echo "SKIP every level's sign-off and own checks, since the other levels start from the base's layout" \
+	      >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	  fi; \
+	  failed=0; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    if [ -f $(SIGNOFF_LOGS)/$$level.out ]; then cat $(SIGNOFF_LOGS)/$$level.out; fi; \
+	  done; \
+	  if [ -f $(SIGNOFF_LOGS)/released.out ]; then cat $(SIGNOFF_LOGS)/released.out; fi; \
 	  echo "=== summary"; \
-	  echo "$$summary" | tr '|' '\n' | sed '/^$$/d'; \
+	  cat $(SIGNOFF_LOGS)/summary_build.txt; \
+	  grep -q '^FAIL' $(SIGNOFF_LOGS)/summary_build.txt && failed=1; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    if [ -f $(SIGNOFF_LOGS)/summary_$$level.txt ]; then \
+	      cat $(SIGNOFF_LOGS)/summary_$$level.txt; \
+	      grep -q '^FAIL' $(SIGNOFF_LOGS)/summary_$$level.txt && failed=1; \
+	    elif grep -q '^PASS' $(SIGNOFF_LOGS)/summary_build.txt; then \
+	      echo "FAIL $$level: no summary, see $(SIGNOFF_LOGS)/$$level.out"; failed=1; \
+	    fi; \
+	  done; \
 	  exit $$failed
+
+# one level's build, sign-off and own checks, with its summary lines in a file of its own
+$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
+	@failed=0; summary=""; built=0; \
+	  $(call signoff_revision,$*,$(LEVEL_BUILD_$*),signoff/$*.toml,build/signoff/$*,$(LEVEL_CHECKS_$*)); \
+	  echo "$$summary" | tr '|' '\n' | sed '/^$$/d' > $(SIGNOFF_LOGS)/summary_$*.txt
 
 include flow/views.mk
 include eco/eco.mk
 include eco/metal1.mk
 include flow/final.mk
 include flow/metal1.mk
+include flow/fast.mk

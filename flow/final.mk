@@ -49,7 +49,7 @@ final-compare-def:
 FINAL_OWN_CHECKS = final-compare-def final-floorplan-check \
   scan-shift:NETLIST=$(FINAL_PNR_DIR)/final.v:SCAN_DIR=$(CHECKS_DIR)/final_scan_shift \
   xprop:NETLIST=$(FINAL_PNR_DIR)/final.v:RTL_DESIGN=$(FINAL_DESIGN):XPROP_DIR=$(CHECKS_DIR)/final_xprop \
-  vt-share:DEF=$(FINAL_PNR_DIR)/final.def \
+  vt-share:DEF=$(FINAL_PNR_DIR)/final.def:VT_NAME=vt_share_final \
   clock-report:CLOCK_DEF=$(FINAL_PNR_DIR)/final.def:REPORTS_DIR=$(FINAL_PNR_DIR)/reports \
   worst-paths:PATHS_RUN=build/signoff/dpd_final:PATHS_OUT=build/paths/worst_paths_final.rst \
   power-estimate:POWER_RUN=build/signoff/dpd_final:POWER_OUT=build/power/estimate_dpd_final.rst \

@@ -5,9 +5,10 @@ POWER_BAD_DIR = build/power/bad
 
 .PHONY: power-estimate power-estimate-bad
 
+POWER_LIMITS ?= signoff/dpd.limits.toml
 power-estimate:
 	@rm -f $(POWER_OUT)
-	python3 scripts/power_estimate.py $(POWER_RUN) signoff/dpd.limits.toml $(POWER_OUT)
+	python3 scripts/power_estimate.py $(POWER_RUN) $(POWER_LIMITS) $(POWER_OUT)
 	@cat $(POWER_OUT)
 
 # one cell whose total is not the sum of its parts must be rejected
