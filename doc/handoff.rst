@@ -1,14 +1,17 @@
 Maladin-DPD hand-off
 ====================
 
-Three levels of the block are delivered on one outline. The base
+Four levels of the block are delivered on one outline. The base
 revision ``dpd`` ships first. The metal revision ``dpd_metal1`` is the
 base with a fix to ``STATUS.CAUSE`` made in metal with the spare cells,
 and the ``ID`` revision 0x11. The final revision ``dpd_final`` takes the
 same fix and adds the residue whitening filter. Each replaces the one
 before it in the same slot of the PHY's top, on the same pins, macros and
-power grid. All three are hardened flat and signed off against the same
-limits (signoff/dpd.limits.toml).
+power grid. The speed grade ``dpd_fast`` has the metal revision's
+function with ``clk`` at 800 ps (1.25 GHz), laid out anew for the same
+slot. All four are hardened flat. The first three are signed off against
+signoff/dpd.limits.toml, and the grade against the same limits with
+``clk`` at 800 ps (signoff/dpd_fast.limits.toml).
 
 Deliverables
 ------------
@@ -16,8 +19,9 @@ Deliverables
 ``make views`` builds the views of the base in ``build/views/dpd``,
 ``make metal1-views`` those of the metal revision in
 ``build/views/dpd_metal1``, and ``make final-views`` those of the final
-revision in ``build/views/dpd_final``. ``make signoff`` builds each set
-after the sign-off of its level.
+revision in ``build/views/dpd_final``, and ``make fast-views`` those of
+the speed grade in ``build/views/dpd_fast``. ``make signoff`` builds each
+set after the sign-off of its level.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +43,8 @@ after the sign-off of its level.
      - OpenROAD's extraction, one session a corner
      - no
    * - constraints
-     - ``dpd_func.sdc``, ``dpd_shift.sdc``
+     - ``dpd_func.sdc``, ``dpd_shift.sdc``; for the grade
+       ``dpd_fast_func.sdc``, ``dpd_fast_shift.sdc``
      - copies of ``constraints/``
      - as ``constraints/``
    * - abstract
@@ -69,13 +74,11 @@ project's Liberty check (``check-liberty``) times a sample of ports on
 every interface at SS and FF, in the flat netlist with its SPEF and in a
 wrapper around the model, and fails beyond 5 ps.
 
-The three levels of release 1.2 were built and signed off by run clean9
-from a clean checkout of commit bbfbbe7, which wrote the record, and
-run clean10 repeated it with ``--release`` on commit 0634709, release 1.2
-(runs/signoff-release.rst). The base's layout and views are those of
-releases 1.0 and 1.1, byte for byte. The metal revision is new, and the
-final revision was laid out again with the metal revision's change under
-its own, so its views changed.
+The four levels of release 1.3 were built and signed off by run clean11
+from a clean checkout of commit fa00a1e, which wrote the record
+(runs/signoff-release.rst). The base's, the metal revision's and the final
+revision's layouts and views are those of release 1.2, byte for byte. The
+speed grade and its views are new.
 
 Metal revision in place of the base
 -----------------------------------
@@ -96,6 +99,46 @@ Software sees ``ID`` revision 0x11, and ``STATUS.CAUSE`` reads 0 after a
 round completes (Maladin-DPD interface, section Metal revision). The
 integration notes' spare-cell list loses six gates of kit
 ``spare_east_420``.
+
+Speed grade in place of the base
+--------------------------------
+
+The speed grade's layout is new: the metal revision's netlist synthesized
+and placed at 800 ps on the base's floorplan, with its own clock tree,
+routing and fill (runs/signoff-fast.rst). Its outline, pins, pin order,
+macros and M5 to M7 supply straps are the base's, checked by
+``fast-compare-def`` and sign-off's ``frozen`` check, so the top places it
+in the base's slot with the same M8 crossings. Its LEF and pin order equal
+the base's byte for byte. Its scan-chain file differs, since the chains
+are stitched by the new placement: the same nine chains and ports, other
+flops in another order. Scan shift through the new file passes
+(``make scan-shift``).
+
+When the top takes the grade in place of the base, it changes:
+
+- ``clk`` to 800 ps at the block's pin, with the same 27 ps of setup and
+  8 ps of hold uncertainty, and crossings between ``clk`` and ``pclk``
+  bounded by 800 ps.
+- Its clock tree to the grade's models. At a 20 ps edge the grade's
+  ``clk`` registers lie 293 to 340 ps after the pin at SS, 218 to 246 ps
+  at TT and 175 to 202 ps at FF, against the base's 319 to 359, 238 to
+  268 and 190 to 217 ps, so the grade is clocked 19 to 26 ps earlier at
+  SS, 20 to 22 ps at TT and 15 ps at FF. Its ``pclk`` registers lie 107
+  to 115, 81 to 89 and 66 to 73 ps after the pin, within 1 ps of the
+  base's. Sign-off's mean ``clk`` insertion, with a ``BUFx2`` on the pin,
+  is 319, 235 and 187 ps at SS, TT and FF.
+- Its interface timing to the grade's models. The port budgets are the
+  base's in ps, so the top's paths outside the block keep their delays,
+  and the block's side of each port path takes the shorter period. The
+  models are written from the grade's constraints, one corner a session,
+  and ``fast-check-liberty`` found them within 0.6 ps of the flat block
+  on 192 arcs at SS and FF.
+- Its power budget. At the sustained workload at 1.25 GHz sign-off gives
+  132.0 mW, with the SRAMs counted twice, and the power with the
+  specification's SRAM estimates is 75.7 mW (estimate). The block's
+  static drop is 1.39% on VDD and 1.04% on VSS, within its 1.5%.
+
+Software sees the metal revision's behaviour and ``ID`` revision 0x11.
 
 Integration assumptions
 -----------------------
@@ -179,14 +222,16 @@ views' own (``make
 power-estimate``, integration notes, section Supplies).
 
 Pins. The pin order file gives each pin's edge, order and layer as the
-floorplan places it. The three levels have the same pins, checked by
-``final-compare-def``, ``metal1-compare-def`` and sign-off's ``frozen``
-check.
+floorplan places it. The four levels have the same pins, checked by
+``final-compare-def``, ``metal1-compare-def``, ``fast-compare-def`` and
+sign-off's ``frozen`` check.
 
 Spares. Each revision carries 40 kits of spare cells (480 cells), listed
 by region in the integration notes, section Spare cells. The gates are
 ``dont_touch`` with their inputs tied low. The metal revision uses six
-gates of kit ``spare_east_420``, so 474 remain for its next change.
+gates of kit ``spare_east_420``, so 474 remain for its next change. The
+speed grade places its own 40 kits by the same rules, all unused, at
+places of its own placement.
 
 Scan. Nine chains (eight on ``clk``, one on ``pclk``) shift with
 ``scan_en`` high at 100 MHz. The chain file gives each chain's ports,

@@ -575,8 +575,9 @@ with no change of the RTL or the floorplan:
   constraints, so repair sizes the failing classes at their own period.
 - SLVT cells are taken by repair only, on the cells of paths that still
   miss after sizing in LVT and RVT: the lane sums, the table address and
-  the engine's products. The base took 2.6% of its cells in SLVT, and the
-  grade is planned at under 10%, well within the specification's 25%.
+  the engine's products. The base took 1.8% of its cells in SLVT and the
+  final revision 2.6%, and the grade is planned at under 10%, well within
+  the specification's 25%.
 - The clock tree takes the root fix of trial ct1 (runs/clock-trees.rst),
   in the grade's own tree stage: a root buffer that the builder leaves
   more than 20 µm from its port moves beside it. The target is a mean
@@ -609,10 +610,12 @@ report, a review or a failing test, given in its commit.
 Status
 ------
 
-Release 1.2, commit 0634709, adds the metal revision ``dpd_metal1``, the base with
-``STATUS.CAUSE`` cleared at the end of COMMIT, made in metal with the
-spare cells (runs/signoff-metal1.rst). The base revision ``dpd``, the
-metal revision and the final revision ``dpd_final`` are signed off on the
+Release 1.3 adds the speed grade ``dpd_fast``, the metal revision's
+function laid out at 800 ps on the base's floorplan
+(runs/signoff-fast.rst). The base revision ``dpd``, the metal revision
+``dpd_metal1`` and the final revision ``dpd_final`` are those of release
+1.2, commit 0634709, rebuilt byte for byte. All four are signed off on the
 frozen 2:1 outline (runs/signoff-release.rst), with power and static drop
-taken at the sustained workload (runs/signoff-power.rst). Release 1.1 was
-commit a6d1f9a and release 1.0 commit 9a07b10.
+taken at the sustained workload (runs/signoff-power.rst and, for the
+grade, runs/signoff-fast.rst). Release 1.1 was commit a6d1f9a and release
+1.0 commit 9a07b10.

@@ -138,6 +138,87 @@ go back to 400 ps.
 Not checked: sign-off and the hand-off views on the fixed layout, other
 placement seeds, and a clock pin on another edge.
 
+Final revision in release 1.2
+-----------------------------
+
+Laid out again with the metal patch under its own, the final revision
+lost setup margin at SS, from +63.0 ps (run clean8, release 1.1) to
++25.3 ps (run clean10, release 1.2), and its mean ``clk`` insertion delay
+at SS rose from 303.4 to 356.8 ps (sign-off's arrivals; 297.3 and 350.7 ps
+in the clock report). The layout scripts were the same in both releases,
+and a rebuild of one netlist gives the same layout byte for byte, so the
+change came from the new netlist, which was synthesized, placed and
+repaired again. Figures below are from the signed-off layouts of both
+runs, timed with sign-off's SS parasitics in sessions that reproduce
+sign-off's slacks.
+
+The slack went in the lane compressor trees and the engine, not in the
+patched logic. The worst path moved from the table read to the DAC
+(+63.0 ps) to a lane stage (+25.3 ps), and the table read to the DAC
+improved to +95.7 ps. Over the 194 lane endpoints under 150 ps in both
+releases the slack fell by 23.9 ps, of which 17.2 ps is data and 7.3 ps
+clock, and over 101 engine endpoints by 33.9 ps, of which 30.9 ps is data.
+Synthesis rearranged the adder trees, and the routed layout holds about
+1,000 fewer LVT cells (6,139 against 7,182). A chain of 14 OR2 cells in
+the engine's wait counter, LVT in release 1.1, is RVT in release 1.2. The
+worst lane path's launching branch also ends 16 ps later than its capture
+branch, below the point that they share. The patch's read decode in
+``u_regs`` slowed from +101.6 to +56.8 ps, but none of the 17 endpoints
+under 50 ps passes through it.
+
+The root buffer ``clkbuf_0_clk`` went from 4.2 µm to 35.3 µm from the
+``clk`` pin, on 35.6 µm of M6 without a buffer (4.57 fF extracted).
+The arrival at its input rose from 5.6 to 20.8 ps and at its output from
+32.1 to 55.4 ps, so port wire and root give 23.3 ps of the 53.4 ps rise.
+Balancing pads give 27.3 ps more, and the tree stands one level deeper
+(8 to 12 cells from the pin to a flop, against 7 to 11). The builder's
+own estimate was already 293.6 to 334.4 ps before balancing. Delay ahead
+of the first branch is common to launch and capture, so the root costs no
+setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final revision, SS
+     - release 1.1 (clean8)
+     - release 1.2 (clean10)
+   * - root from the ``clk`` pin
+     - 4.2 µm
+     - 35.3 µm
+   * - arrival at the root's input, output
+     - 5.6, 32.1 ps
+     - 20.8, 55.4 ps
+   * - insertion mean, max (sign-off)
+     - 303.4, 315.6 ps
+     - 356.8, 367.5 ps
+   * - worst setup and its class
+     - +63.0 ps, table read to DAC
+     - +25.3 ps, lane stage
+   * - worst lane stage, engine
+     - +65.1, +96.2 ps
+     - +25.3, +31.1 ps
+   * - setup endpoints under 50, 75, 100 ps
+     - 0, 4, 23
+     - 17, 66, 205
+   * - LVT and SLVT cells in the layout
+     - 7,182 and 1,453
+     - 6,139 and 1,350
+
+The margin is therefore the outcome of a repair that aims at zero slack
+(``SETUP_SLACK_MARGIN`` = 0 in ``flow/config.mk``), and release 1.1's
++63.0 ps was not a margin that the flow holds. Both revisions met every
+target, and no layout script was at fault in the setup loss. The root's
+distance is the builder's known weakness described above. The move of
+trial ct1 would cure it and take back up to about 23 ps of insertion
+delay, an estimate not tried on this netlist, but it would not restore
+setup. The released final revision stays as signed off and rebuilds byte
+for byte, so the move waits for its next layout, as for the base. The
+speed grade takes it in its own tree stage (runs/signoff-fast.rst).
+
+Not measured: how the data path's loss splits between synthesis and
+repair, since release 1.1's synthesized netlist and stage logs were not
+kept.
+
 Swapping revisions at the top
 -----------------------------
 

@@ -7,7 +7,7 @@ the uncertainty in, and ideal clocks until the clock tree is built. Hold
 is at FF. Area is the placed standard-cell area without taps. The record
 of each deciding run is in the file named in the last column.
 
-runs/signoff.csv holds the main figures of the three levels from run clean9. The sign-off
+runs/signoff.csv holds the main figures of the four levels from run clean11. The sign-off
 command writes it in ``make signoff SIGNOFF_FLAGS=--record`` and checks
 every later whole run against it within 2%.
 
@@ -325,4 +325,28 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 49,529, metal1 49,529, final 51,989
      - signoff-release.rst
-
+   * - f1
+     - af3c56a, dev build
+     - 4
+     - speed grade at 800 ps: synthesis, layout on the base's floorplan
+       to GDS, sign-off (all but ``rebuilt`` and ``record`` passed, views
+       then committed) and every own check of the grade
+     - +10.3 (fast)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 47,961
+     - signoff-fast.rst
+   * - clean11
+     - fa00a1e
+     - 4
+     - make signoff --record from a clean checkout, four levels side by
+       side, SIGNOFF PASS, record written, released layouts unchanged
+     - +34.7, metal1 +34.7, final +25.3, fast +10.3
+     - 0
+     - +7.9, metal1 +7.9, final +8.6, fast +8.2 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, metal1 49,529, final 51,989, fast 47,961
+     - signoff-release.rst

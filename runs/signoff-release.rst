@@ -1,6 +1,34 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Run clean11 was ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8
+SIGNOFF_THREADS=4`` on a clean checkout of commit fa00a1e, in 60 minutes.
+After the base's build the four levels were built, signed off and checked
+side by side: the base, the metal revision by its ECO on the base's
+routed database, the final revision on the base's grid, and the speed
+grade at 800 ps on the base's floorplan (runs/signoff-fast.rst). The DEF
+and database of each released level equalled release 1.2's digests
+(``make check-released``), and the grade's layout was byte for byte that
+of run f1. The record was written anew with a row set for ``dpd_fast``,
+and the rows of the other levels came out unchanged.
+
+::
+
+    PASS released layouts, byte for byte release 1.2's
+    PASS dpd signoff: SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS dpd_metal1 signoff: SIGNOFF PASS dpd_metal1: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_fast signoff: SIGNOFF PASS dpd_fast: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_fast fast-compare-def
+    PASS dpd_fast fast-equivalence
+
+Every own check of the four levels passed: 14 for the base, 15 for the
+metal revision, 11 for the final revision and 12 for the grade. The
+figures of the README come from this run.
+
 Release 1.2
 -----------
 
@@ -132,42 +160,42 @@ final revision left only the ``basis_valid`` survivor.
 Worst paths
 -----------
 
-runs/worst-paths-clean5.rst and runs/worst-paths-final-clean5.rst hold
-the ten worst setup paths at SS and hold paths at FF in ``func`` and the
-five worst of each in ``shift``, from the runs' own timing reports.
+runs/worst-paths-dpd.rst, runs/worst-paths-metal1.rst,
+runs/worst-paths-final.rst and runs/worst-paths-fast.rst hold the ten
+worst setup paths at SS and hold paths at FF in ``func`` and the five
+worst of each in ``shift``, from the timing reports of run clean11. The
+base's and the metal revision's lists are the same, since the ECO changed
+no path among them.
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - worst (base, final)
+     - worst (base and metal, final, grade)
      - what limits it
      - what would be tried next
    * - lane stage, setup
-     - +34.7, +65.1 ps
-     - the compressor tree from the products to ``total_sum`` (six full
-       adders after the register's clock-to-output), and the gated
-       branch of the launching stage arriving later than the capturing
-       one
-     - even out the lane's gated branches, then take a level out of the
-       tree
+     - +34.7, +25.3, +10.3 ps
+     - in the base and the final revision the compressor tree from the
+       products to ``total_sum``, with the gated branch of the launching
+       stage arriving later than the capturing one; in the grade a
+       coefficient bit (``active_coef[29]`` of pair 2) whose flop drives a
+       buffer to 16 partial-product cells, 150 ps of that path, with the
+       next path at +24.7 ps
+     - even out the lane's gated branches; in the grade, a stronger
+       coefficient flop or the bit split over two buffers
    * - engine, setup
-     - +40.2 ps (base)
-     - ``history2`` to ``product``: a sign select and five full adders of
+     - +40.2, +31.1, +30.0 ps
+     - ``history`` to ``product``: a sign select and five full adders of
        the engine's multiplier, 16 loads on the launching register
      - duplicate the history register that feeds the multipliers
-   * - table read to DAC, setup
-     - +63.0 ps (final)
-     - the table macro's read data, typical-only view with its 10%
-       derate, into the correction sum
-     - a real slow view of the macro before any change
    * - scan, hold
-     - +7.9, +8.4 ps
+     - +7.9, +8.6, +8.2 ps
      - a direct QN to SI hop between flops on different gate branches,
        padded to the ECO's 10 ps target as the router sees it
      - order the chains so that neighbours share a branch
    * - capture, hold
-     - +9.0, +8.1 ps
+     - +9.0, +9.0, +8.6 ps
      - the macro's flat hold time of its typical view at the data and
        address pins
      - the macro's real hold figures before more pads
@@ -177,7 +205,11 @@ five worst of each in ``shift``, from the runs' own timing reports.
        register in the fence, padded to the ECO's target
      - nothing needed
    * - reset and APB crossing, shift setup
-     - +570.0, +651.5 ps
+     - +651.5, +600.1, +496.0 ps
      - the one-period bound of ``set_max_delay`` on the crossings,
-       which shift keeps from ``func``
+       which shift keeps from ``func`` (800 ps in the grade)
      - nothing needed
+
+The table read to the DAC, the final revision's worst class in release
+1.1 (+63.0 ps), is no longer among the ten worst of any level
+(runs/clock-trees.rst, section Final revision in release 1.2).

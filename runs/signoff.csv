@@ -18,6 +18,25 @@ dpd,setup_slack_ns,0.034736
 dpd,synth_cells,41260
 dpd,timed_endpoints,36518
 dpd,wire_length_um,419331
+dpd_fast,bench_latency_cycles,10
+dpd_fast,bench_passthrough_cycles,2
+dpd_fast,bench_sample_rate_msps,1250
+dpd_fast,bench_workload_from_ns,129722
+dpd_fast,bench_workload_to_ns,131522
+dpd_fast,cell_area_um2,7840.83
+dpd_fast,core_area_um2,18681.1
+dpd_fast,die_area_um2,19744.8
+dpd_fast,die_aspect,2
+dpd_fast,excepted_endpoints,352
+dpd_fast,exceptions,18
+dpd_fast,hold_slack_ns,0.008217
+dpd_fast,max_delays_ns,0.8
+dpd_fast,period_ns,0.8
+dpd_fast,power_mw,131.996
+dpd_fast,setup_slack_ns,0.010282
+dpd_fast,synth_cells,41700
+dpd_fast,timed_endpoints,36518
+dpd_fast,wire_length_um,421302
 dpd_final,bench_latency_cycles,10
 dpd_final,bench_passthrough_cycles,2
 dpd_final,bench_sample_rate_msps,1125
