@@ -227,9 +227,9 @@ answers each of its risks.
        budgets in ``func``. Hold: sign-off at FF and SS and the hold bar of
        +5 ps. SLVT share: ``make vt-share`` on the grade. Power and drop:
        the grade's sign-off power and drop at the sustained window, and
-       ``make power-estimate``. Released levels: the DEF of each is
-       compared with the one of release 1.2 after the release run
-       (runs/signoff-fast.rst)
+       ``make power-estimate``. Released levels: ``make check-released``
+       in ``make signoff`` compares the DEF and database of each with
+       release 1.2's digests
 
 Cases worked through the filter without a fault: widths and saturation
 with full-scale residues and the largest taps of both signs, the exact
