@@ -75,7 +75,8 @@ every interface at SS and FF, in the flat netlist with its SPEF and in a
 wrapper around the model, and fails beyond 5 ps.
 
 The four levels of release 1.3 were built and signed off by run clean11
-from a clean checkout of commit fa00a1e, which wrote the record
+from a clean checkout of commit fa00a1e, which wrote the record, and run
+clean12 repeated it with ``--release`` on commit adbf422, release 1.3
 (runs/signoff-release.rst). The base's, the metal revision's and the final
 revision's layouts and views are those of release 1.2, byte for byte. The
 speed grade and its views are new.

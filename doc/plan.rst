@@ -610,7 +610,7 @@ report, a review or a failing test, given in its commit.
 Status
 ------
 
-Release 1.3 adds the speed grade ``dpd_fast``, the metal revision's
+Release 1.3, commit adbf422, adds the speed grade ``dpd_fast``, the metal revision's
 function laid out at 800 ps on the base's floorplan
 (runs/signoff-fast.rst). The base revision ``dpd``, the metal revision
 ``dpd_metal1`` and the final revision ``dpd_final`` are those of release

@@ -350,3 +350,15 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 49,529, metal1 49,529, final 51,989, fast 47,961
      - signoff-release.rst
+   * - clean12
+     - adbf422, release 1.3
+     - 4
+     - make signoff --release from a clean checkout, four levels SIGNOFF
+       PASS, record checked, layouts byte for byte clean11's
+     - +34.7, metal1 +34.7, final +25.3, fast +10.3
+     - 0
+     - +7.9, metal1 +7.9, final +8.6, fast +8.2 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, metal1 49,529, final 51,989, fast 47,961
+     - signoff-release.rst

@@ -8,7 +8,8 @@ It is signed off by ``signoff/dpd_fast.toml`` against the grade's locked
 limits. Run f1 was the first build of the grade in a development folder,
 from the files of commit af3c56a: the whole flow to GDS, sign-off, and
 every own check of the grade. Run clean11 repeated it from a clean
-checkout with ``--record``, and gave the same layout byte for byte
+checkout with ``--record``, and run clean12 with ``--release`` on
+release 1.3, commit adbf422; both gave the same layout byte for byte
 (runs/signoff-release.rst). The layout of f1 met every bar, so no second
 attempt was made.
 

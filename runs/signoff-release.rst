@@ -29,6 +29,22 @@ Every own check of the four levels passed: 14 for the base, 15 for the
 metal revision, 11 for the final revision and 12 for the grade. The
 figures of the README come from this run.
 
+Run clean12 was ``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8
+SIGNOFF_THREADS=4`` on a clean checkout of commit adbf422, release 1.3, in
+63 minutes. Sign-off applied the release bars and compared every main
+figure with the record of run clean11. The four layouts were byte for
+byte those of clean11, and the worst-path lists the same.
+
+::
+
+    PASS released layouts, byte for byte release 1.2's
+    PASS dpd signoff: SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS dpd_metal1 signoff: SIGNOFF PASS dpd_metal1: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_fast signoff: SIGNOFF PASS dpd_fast: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of the four levels passed again.
+
 Release 1.2
 -----------
 
@@ -163,7 +179,8 @@ Worst paths
 runs/worst-paths-dpd.rst, runs/worst-paths-metal1.rst,
 runs/worst-paths-final.rst and runs/worst-paths-fast.rst hold the ten
 worst setup paths at SS and hold paths at FF in ``func`` and the five
-worst of each in ``shift``, from the timing reports of run clean11. The
+worst of each in ``shift``, from the timing reports of run clean12, the
+release run, which gave the same lists as run clean11. The
 base's and the metal revision's lists are the same, since the ECO changed
 no path among them.
 
