@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Compare the outline, pins, memory macros and power grid of two DEF files, and with --cells every
-component's master, status, place and orientation."""
+component's master, status, place and orientation. With --derivative, the second DEF is a layout of the same
+block on another outline, and only the pin edges and order, the macro lanes and the M7 supply straps are
+compared."""
 
 import argparse
 import collections
+import re
 import sys
 from fractions import Fraction
 
@@ -254,7 +257,7 @@ class Reader:
             raise Unreadable(f"{self.path}: COMPONENTS announces {expected} components and holds {count}")
         return macros
 
-    def special_nets(self, lines, expected):
+    def special_nets(self, lines, expected, every_net=False):
         nets = {}
         count = 0
         for number, tokens in statements(lines, self.path, "SPECIALNETS"):
@@ -262,7 +265,7 @@ class Reader:
                 self.fail(number, f"unreadable special net: {' '.join(tokens[:6])}")
             count += 1
             name = tokens[1]
-            if name not in SUPPLIES:
+            if name not in SUPPLIES and not every_net:
                 continue
             connections = []
             index = 2
@@ -368,18 +371,20 @@ class Reader:
         return found
 
 
-def read_def(path, cells=False):
+def read_def(path, cells=False, every_net=False):
     reader = Reader(path)
     header, sections, expected = read_sections(path, ("PINS", "COMPONENTS", "SPECIALNETS"))
     die, core, rows = reader.header(header)
     return {
+        "counts": expected,
+        "sites": {line.split()[2] for _, line in header if line.split()[0] == "ROW"},
         "units": reader.units,
         "die": die,
         "core": core,
         "rows": rows,
         "pins": reader.pins(sections["PINS"], expected["PINS"]),
         "macros": reader.components(sections["COMPONENTS"], expected["COMPONENTS"], cells),
-        "supplies": reader.special_nets(sections["SPECIALNETS"], expected["SPECIALNETS"]),
+        "supplies": reader.special_nets(sections["SPECIALNETS"], expected["SPECIALNETS"], every_net),
     }
 
 
@@ -453,6 +458,278 @@ def compare(a, b):
     return differences
 
 
+# derivative layout on another outline
+
+EDGES = ("north", "east", "south", "west")
+CAPTURE, TABLE = MACROS
+# the pair index as PAIR_INSTANCES in flow/config.mk takes it, read from the name without its escapes
+PAIR = re.compile(r"^[^.]*\[([0-9]+)\]\.")
+LAYOUTS = ("base", "derivative")
+# x and y after a DEF orientation, as (x, y) -> (a x + b y, c x + d y)
+TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+         "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+
+
+def read_sizes(paths):
+    """Width and height of every MACRO and SITE in the LEF files."""
+    sizes = {}
+    for path in paths:
+        name = None
+        try:
+            with open(path) as lef:
+                for number, line in enumerate(lef, 1):
+                    words = line.split()
+                    if words[:1] in (["MACRO"], ["SITE"]) and len(words) == 2:
+                        name = words[1]
+                    elif name and words[:1] == ["SIZE"]:
+                        if len(words) < 4 or words[2] != "BY":
+                            raise Unreadable(f"{path}:{number}: unreadable SIZE")
+                        sizes[name] = (Fraction(words[1]), Fraction(words[3]))
+                    elif name and words == ["END", name]:
+                        name = None
+        except (OSError, UnicodeDecodeError, ValueError) as error:
+            raise Unreadable(f"{path}: {error}")
+    return sizes
+
+
+def microns(value):
+    return f"{float(value):g}"
+
+
+def pin_boxes(pin):
+    """Bounding boxes of a pin's shapes on the die, None when a port is not placed."""
+    boxes = []
+    for shapes, place in pin["ports"]:
+        if place[0] in ("none", "UNPLACED") or place[2] not in TURNS:
+            return None
+        (x, y), (a, b, c, d) = place[1], TURNS[place[2]]
+        for keyword, layer, extra, corners in shapes:
+            if keyword != "VIA":
+                moved = [(x + a * px + b * py, y + c * px + d * py) for px, py in corners]
+                boxes.append((min(point[0] for point in moved), min(point[1] for point in moved),
+                              max(point[0] for point in moved), max(point[1] for point in moved)))
+    return boxes
+
+
+def pin_sides(layout, where, failures):
+    """Edge and position along the edge of every pin, from the die edges its shapes touch."""
+    points = layout["die"]
+    west, south = min(point[0] for point in points), min(point[1] for point in points)
+    east, north = max(point[0] for point in points), max(point[1] for point in points)
+    sides = {}
+    for name, pin in layout["pins"].items():
+        boxes = pin_boxes(pin)
+        if not boxes:
+            failures.append(f"pin {name} in the {where} has no placed shape")
+            continue
+        touching = {}
+        for box in boxes:
+            for edge, touches in zip(EDGES, (box[3] == north, box[2] == east, box[1] == south, box[0] == west)):
+                if touches:
+                    touching.setdefault(edge, []).append(box)
+        position = None
+        if len(touching) == 1:
+            edge, hits = next(iter(touching.items()))
+            axis = 0 if edge in ("north", "south") else 1
+            position = (min(box[axis] for box in hits) + max(box[axis + 2] for box in hits)) / 2
+        sides[name] = (" and ".join(touching) or "none", position)
+    return sides
+
+
+def on(edge):
+    return "no edge" if edge == "none" else f"the {edge} edge"
+
+
+def pairs_of(layout, where, failures):
+    pairs = {}
+    for name, (master, status, point, orientation) in layout["macros"].items():
+        match = PAIR.match(name.replace("\\", ""))
+        if point is None:
+            failures.append(f"macro {name} in the {where} is not placed")
+        elif not match:
+            failures.append(f"macro {name} in the {where} belongs to no pair")
+        else:
+            pairs.setdefault(int(match[1]), []).append(name)
+    return pairs
+
+
+def straps_of(layout, where, failures):
+    """Place and width of the M7 straps of each supply, and the other nets with M7 wiring."""
+    straps = {name: [] for name in SUPPLIES}
+    others = set()
+    for name, net in layout["supplies"].items():
+        for wire, count in net["wires"].items():
+            if wire[1] != "M7":
+                continue
+            if name not in SUPPLIES:
+                others.add(name)
+                continue
+            path = wire[4] if wire[0] not in ("RECT", "POLYGON") else ()
+            if len(path) != 2 or not all(isinstance(point[0], Fraction) for point in path) or path[0][0] != path[1][0]:
+                failures.append(f"{name} in the {where} has M7 wiring that is no vertical strap: {text(wire)}")
+                continue
+            straps[name] += [(path[0][0], wire[2])] * count
+    return straps, others
+
+
+def report(lines, failures, summary):
+    lines.extend(f"FAIL {failure}" for failure in failures) if failures else lines.append(f"ok   {summary}")
+
+
+def compare_pins(layouts):
+    lines = []
+    names = [set(layout["pins"]) for layout in layouts]
+    report(lines, [f"pin {name} only in the {LAYOUTS[side]}" for side in (0, 1)
+                   for name in sorted(names[side] - names[1 - side])], f"pins: the same {len(names[0])} in both")
+
+    failures = []
+    sides = [pin_sides(layout, where, failures) for layout, where in zip(layouts, LAYOUTS)]
+    for name in sorted(set(sides[0]) & set(sides[1])):
+        if sides[0][name][0] != sides[1][name][0]:
+            failures.append(f"pin {name} on {on(sides[0][name][0])} in the base, "
+                            f"on {on(sides[1][name][0])} in the derivative")
+    edges = collections.Counter(edge for edge, _ in sides[0].values())
+    listed = [edge for edge in EDGES if edge in edges] + sorted(set(edges) - set(EDGES))
+    report(lines, failures, "pin edges as in the base: " + ", ".join(f"{edges[edge]} on {on(edge)}" for edge in listed))
+
+    # A pin on another edge is reported above, so each edge's order is taken over the pins it holds in both.
+    for edge in EDGES:
+        common = [name for name in sides[0] if sides[0][name][0] == edge and sides[1].get(name, ("",))[0] == edge]
+        orders = [sorted(common, key=lambda name: (side[name][1], name)) for side in sides]
+        failures = []
+        if orders[0] != orders[1]:
+            at = next(index for index, pair in enumerate(zip(*orders)) if pair[0] != pair[1])
+            failures.append(f"pins on the {edge} edge in another order from place {at + 1} of {len(common)}: "
+                            f"{' '.join(orders[0][at:at + 3])} in the base, {' '.join(orders[1][at:at + 3])} "
+                            "in the derivative")
+        span = f", {orders[0][0]} to {orders[0][-1]}" if common else ""
+        report(lines, failures, f"pin order on the {edge} edge: {len(common)} pins{span}")
+    return lines
+
+
+def compare_macros(layouts, sizes):
+    lines = []
+    macros = [layout["macros"] for layout in layouts]
+    common = sorted(set(macros[0]) & set(macros[1]))
+    failures = [f"macro {name} only in the {LAYOUTS[side]}" for side in (0, 1)
+                for name in sorted(set(macros[side]) - set(macros[1 - side]))]
+    failures += [f"macro {name} is a {macros[0][name][0]} in the base, a {macros[1][name][0]} in the derivative"
+                 for name in common if macros[0][name][0] != macros[1][name][0]]
+    masters = collections.Counter(macro[0] for macro in macros[0].values())
+    report(lines, failures, f"macros: the same {len(macros[0])} in both, "
+                            + " and ".join(f"{count} {master}" for master, count in sorted(masters.items())))
+
+    failures = []
+    orders = []
+    for layout, where in zip(layouts, LAYOUTS):
+        pairs = pairs_of(layout, where, failures)
+        for index, members in sorted(pairs.items()):
+            held = sorted(layout["macros"][name][0] for name in members)
+            if held != [CAPTURE, CAPTURE, TABLE]:
+                failures.append(f"pair {index} in the {where} holds {' '.join(held)}")
+        orders.append(sorted(pairs, key=lambda index: min(layout["macros"][name][2][0] for name in pairs[index])))
+    if orders[0] != orders[1]:
+        failures.append(f"pairs west to east: {' '.join(map(str, orders[0]))} in the base, "
+                        f"{' '.join(map(str, orders[1]))} in the derivative")
+    report(lines, failures, f"pairs west to east: {' '.join(map(str, orders[0]))}, "
+                            f"each with two {CAPTURE} and one {TABLE}")
+
+    # The rows give only the place of the top row, so the north core edge adds the height of its site.
+    for master, edge in ((CAPTURE, "north"), (TABLE, "south")):
+        failures = []
+        cores = []
+        for layout, where in zip(layouts, LAYOUTS):
+            site = " ".join(sorted(layout["sites"]))
+            if master not in sizes or site not in sizes:
+                failures.append(f"no LEF size of {master} or of the site of the rows ({site})")
+                break
+            width, height = sizes[master]
+            if edge == "north":
+                core = layout["core"][3] + sizes[site][1]
+            else:
+                core = layout["core"][1]
+            cores.append(core)
+            for name, (kind, status, point, orientation) in sorted(layout["macros"].items()):
+                if kind != master or point is None:
+                    continue
+                if edge == "north":
+                    side = point[1] + (width if orientation in ("E", "W", "FE", "FW") else height)
+                else:
+                    side = point[1]
+                if side != core:
+                    failures.append(f"{master} {name} in the {where} has its {edge} side at {microns(side)} um, "
+                                    f"the core edge being at {microns(core)} um")
+        report(lines, failures, f"every {master} flush with the {edge} core edge, "
+                                f"at {' um and '.join(map(microns, cores))} um")
+
+    failures = [f"macro {name} in orientation {macros[0][name][3]} in the base, {macros[1][name][3]} in the derivative"
+                for name in common if macros[0][name][3] != macros[1][name][3]]
+    report(lines, failures, "macro orientations as in the base")
+    return lines
+
+
+def compare_straps(layouts):
+    lines = []
+    failures = []
+    found = [straps_of(layout, where, failures) for layout, where in zip(layouts, LAYOUTS)]
+    report(lines, failures, f"M7 wiring of {' and '.join(SUPPLIES)} in vertical straps only")
+
+    for net in SUPPLIES:
+        failures = []
+        widths, pitches, counts = [], [], []
+        for (straps, _), where in zip(found, LAYOUTS):
+            places = sorted(x for x, _ in straps[net])
+            if len(places) < 2:
+                failures.append(f"{net} has {len(places)} M7 straps in the {where}")
+            widths.append(sorted({width for _, width in straps[net]}))
+            pitches.append(sorted({b - a for a, b in zip(places, places[1:])}))
+            counts.append(len(places))
+        for label, values in (("width", widths), ("pitch", pitches)):
+            if values[0] != values[1]:
+                failures.append(f"{net} M7 strap {label} {' '.join(map(microns, values[0])) or 'none'} um in the base, "
+                                f"{' '.join(map(microns, values[1])) or 'none'} um in the derivative")
+        report(lines, failures, f"{net} M7 straps: {counts[0]} in the base and {counts[1]} in the derivative, "
+                                f"{' '.join(map(microns, widths[0]))} um wide at a pitch of "
+                                f"{' '.join(map(microns, pitches[0]))} um")
+
+    # The derivative is narrower and holds fewer straps, so the nets are compared from the west end for as
+    # many straps as the shorter sequence holds.
+    failures = []
+    orders = [[net for _, net in sorted((x, net) for net in SUPPLIES for x, _ in straps[net])] for straps, _ in found]
+    shorter = min(len(order) for order in orders)
+    if orders[0][:shorter] != orders[1][:shorter]:
+        at = next(index for index in range(shorter) if orders[0][index] != orders[1][index])
+        failures.append(f"M7 straps west to east differ from strap {at + 1}: {' '.join(orders[0][at:at + 4])} in the "
+                        f"base, {' '.join(orders[1][at:at + 4])} in the derivative")
+    report(lines, failures, f"M7 straps west to east: {' '.join(orders[0][:4])} ... over the first {shorter}")
+
+    failures = [f"net {name} has M7 wiring in SPECIALNETS of the {where}"
+                for (_, others), where in zip(found, LAYOUTS) for name in sorted(others)]
+    report(lines, failures, f"M7 supply wiring on {' and '.join(SUPPLIES)} only")
+    return lines
+
+
+def derivative(arguments):
+    try:
+        sizes = read_sizes(arguments.lef)
+        layouts = [read_def(path, every_net=True) for path in (arguments.def_a, arguments.def_b)]
+        for path, layout in zip((arguments.def_a, arguments.def_b), layouts):
+            for section, count in layout["counts"].items():
+                if count == 0:
+                    raise Unreadable(f"{path}: no {section} section, or an empty one")
+    except Unreadable as error:
+        print(f"FAIL {error}")
+        return 1
+    lines = compare_pins(layouts) + compare_macros(layouts, sizes) + compare_straps(layouts)
+    print("\n".join(lines))
+    failures = sum(line.startswith("FAIL") for line in lines)
+    if failures:
+        print(f"def derivative compare: {failures} FAIL lines for {arguments.def_a} and {arguments.def_b}")
+        return 1
+    print(f"def derivative compare: {arguments.def_b} keeps the pins, macro lanes and M7 straps of {arguments.def_a}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
@@ -461,7 +738,14 @@ def main():
     parser.add_argument("def_a")
     parser.add_argument("def_b")
     parser.add_argument("--cells", action="store_true", help="compare every component, not only the macros")
+    parser.add_argument("--derivative", action="store_true",
+                        help="def_b is a layout on another outline: compare pin edges and order, macro lanes and "
+                             "M7 supply straps, and exit 1 also on a file that can't be read")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF file with the sizes of the macros and the row site, for --derivative")
     arguments = parser.parse_args()
+    if arguments.derivative:
+        return derivative(arguments)
     try:
         a = read_def(arguments.def_a, arguments.cells)
         b = read_def(arguments.def_b, arguments.cells)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a DEF with one pin moved and one component shifted, for the DEF comparison's own test."""
+"""Copy a DEF with one pin moved, and one component shifted if one is named, for the DEF comparison's own test."""
 
 import argparse
 import re
@@ -22,7 +22,7 @@ def main():
     parser.add_argument("--pin", required=True)
     parser.add_argument("--pin-dx", type=float, default=0.0, help="um")
     parser.add_argument("--pin-dy", type=float, default=0.0, help="um")
-    parser.add_argument("--component", required=True, help="as the DEF spells it")
+    parser.add_argument("--component", help="as the DEF spells it, none to move the pin only")
     parser.add_argument("--component-dx", type=float, default=0.0, help="um")
     arguments = parser.parse_args()
 
@@ -48,11 +48,12 @@ def main():
                 line, before, after = shift(line, round(arguments.component_dx * units), 0)
                 moved_component = (before, after)
             copy.write(line)
-    if moved_pin is None or moved_component is None:
+    if moved_pin is None or (arguments.component and moved_component is None):
         print(f"not found: {'pin ' + arguments.pin if moved_pin is None else 'component ' + arguments.component}")
         return 1
     print(f"pin {arguments.pin} moved from {moved_pin[0]} to {moved_pin[1]} ({units} units a micron)")
-    print(f"component {arguments.component} moved from {moved_component[0]} to {moved_component[1]}")
+    if arguments.component:
+        print(f"component {arguments.component} moved from {moved_component[0]} to {moved_component[1]}")
     return 0
 
 
