@@ -10,8 +10,9 @@ whitening filter of the final revision was reviewed the same way, from
 the statement of work and the filter's specification alone, and added
 findings 20 and 21. Both were fixed in the specification. Finding 22 is
 the change of the metal revision, with the test of each case it raises.
-Finding 23 is the speed grade ``dpd_fast``, with the run or check that
-answers each of its risks.
+Finding 23 is the speed grade ``dpd_fast``, and finding 24 the compact
+derivative ``dpd_compact``, each with the run or check that answers each
+of its risks.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +231,32 @@ answers each of its risks.
        ``make power-estimate``. Released levels: ``make check-released``
        in ``make signoff`` compares the DEF and database of each with
        release 1.2's digests
+   * - 24
+     - The compact derivative puts the metal revision on a 41-row outline
+       at 60.5% starting utilization, where the base's lanes route at
+       about 63% from 49.3%. The lane columns carry the wires from the east
+       strip to the far lanes, and only 9 µm of M2 and M4 remain between
+       a column's capture macros and its table. Hold buffers and spare
+       cells need rows beside the macros. The same power in 12.6% less
+       area raises the static drop. The north edge keeps 227 pins on
+       12.96 µm less edge. The derivative's settings could change the
+       released levels' builds.
+     - high
+     - Each lane's capture pair stands beside its table, so no x of a
+       column has both macros. The derivative has its own floorplan,
+       placement and detail stages, settings on the command line and its
+       own check configuration, and the base's files stay as they are
+       (plan, section Compact derivative).
+     - Congestion: each attempt's global route, congestion map and region
+       densities (runs/signoff-compact.rst), the floorplan check's 80%
+       bar, the router's markers and sign-off's routing. Rows beside the
+       macros: the floorplan check's open rows and keep-outs, ``make
+       compact-spares`` (480 spares in 40 kits) and hold at FF and SS in
+       sign-off. Drop: sign-off's drop with the derivative's feed points
+       and the 1.5% goal. North pins: the pin check of ``make
+       compact-compare-def``, sign-off's pin order and the router's
+       markers. Released levels: ``make check-released`` in ``make
+       signoff`` against release 1.3's digests
 
 Cases worked through the filter without a fault: widths and saturation
 with full-scale residues and the largest taps of both signs, the exact

@@ -595,6 +595,228 @@ Hold is repaired with the base's 10 ps margin, at the fast and the slow
 corner. Power rises about in proportion to the clock, and the grid is the
 base's, so the static drop is expected near 1.4% against the block's 1.5%.
 
+Compact derivative
+------------------
+
+The compact derivative ``dpd_compact`` is the metal revision for a smaller
+slot in the PHY: the same function and the same synthesized netlist at
+888.8 ps, with the base's constraints, on a 2:1 die three rows lower than
+the base's. It is a layout job with a floorplan of its own.
+
+Outline
+~~~~~~~
+
+By the outline rule the metal revision's netlist needs the base's
+outline: its standard cells take 6,548.9 µm² and the macro keep-outs
+5,427.6 µm², so a core of 18,525 µm², which rounds to the base's 44 rows.
+The slot is three rows lower, and the die stays 2:1 with the base's
+margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - derivative
+   * - core
+     - 196.56 × 95.04 µm (44 rows)
+     - 183.6 × 88.56 µm (41 rows)
+   * - die
+     - 198.72 × 99.36 µm, 19,745 µm²
+     - 185.76 × 92.88 µm, 17,253 µm²
+   * - starting utilization
+     - 49.3%
+     - 60.5%
+
+The synthesized cells over the core outside the keep-outs give the 60.5%
+(6,548.9 over 16,259.6 − 5,427.6 µm²). The 12.6% of area that the slot
+saves comes out of the rows around the macros, which keep their size.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is the base's, and so is the order of the regions from west
+to east: four lane columns, the pass-through fence in its 8.64 µm stretch
+of the north and south edges, and the east strip. The floorplan stage
+shares the free area so that every region reaches the same density, from
+its own cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width
+     - cells at synthesis
+     - placed density, planned
+   * - lane 0 (table flush with the west edge)
+     - 32.64 µm
+     - 972.3 µm²
+     - about 70%, 75% routed
+   * - lanes 1, 2, 3
+     - 33.43, 33.41, 33.58 µm
+     - 971.5, 970.5, 980.0 µm²
+     - about 70%, 75% routed
+   * - pass-through fence
+     - 3.78 µm
+     - 100.3 µm² (320 flops)
+     - about 46%, 57% routed
+   * - east strip
+     - 46.76 µm
+     - 2,540.2 µm²
+     - about 70%, 73% routed
+
+The planned routed density of about 75% comes from the layout's own
+growth: scan flops add 634.7 µm² to the synthesized area, and the tree,
+hold buffers, port buffers and spares about 6% more (section Area
+accounting). It stays below the 80% bar, which leaves room for ECO buffers.
+The final revision's filter band is not needed, since the function is the
+metal revision's, so its 5% of the cells goes to all regions alike: the
+east strip is 46.76 µm wide where the base's is 57.1 µm, and the lanes
+lose no width to it.
+
+The 41-row core leaves 9 µm between a column's capture macros (42 µm tall)
+and its table (33.6 µm tall), against 15.4 µm in the base. The wires from
+the east strip to lanes 0 to 2 cross the columns on M2, M4 and M6, and the
+macros block M1 to M4. Stacked as in the base, the macros left M2 and M4
+only in those 9 µm wherever both lie at the same x, and global routing sent
+such wires round the north edge (a 31 µm connection took 166 µm in attempt
+a1). Each column therefore holds its table at its west edge, as in the
+base, and its capture pair beside it, from the table's east edge on.
+No x then has both, so M2 and M4 stay open over the height of the capture
+pair or of the table at every point of a column. The capture pair's pins
+still face outward: the code macro's pins face west over the table, and the
+residue macro's pins face east into the open rows of the column.
+
+Halos and open rows are derived again:
+
+- The halo stays 2 µm on every macro side within the core, for the taps
+  that short rows beside a macro would lack and for the M4 pin vias. The
+  table's and the capture pair's halos no longer meet, since the two lie at
+  different heights.
+- The open rows on each pin side drop from 5 to 4 µm. The base's routed
+  layout put hold buffers on 15 nets into macro pins, at most 9 on one
+  macro, and 4 µm beside a 42 µm pin edge holds about 60 µm of row length,
+  room for several times that number with the lane's logic. With 5 µm the
+  lane 3 residue macro's open rows would reach into the pass-through fence.
+
+Pins
+~~~~
+
+The pins are the base's, on the same edges and in the same order, spread
+by the base's rules over the shorter edges. Each pair's residues lie on the
+north edge east of its capture pair, now 1.2 to 4.9 µm of edge for 16 pins
+between the supply straps (3.3 to 6.0 µm in the base). The 160
+pass-through bits keep their 8.64 µm stretch between the M5 and M7 straps,
+in bit order. The west edge keeps its pins between lane 0's table and its
+capture macros, in 6.5 µm less edge.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid keeps the base's widths and pitches: rails on M1 and M2, straps
+of each net every 5.4 µm on M5, M6 and M7, the M7 straps 0.544 µm wide. On
+the narrower outline there are 34 M7 straps of each net (36 and 37 in the
+base). The top feeds them from its M8 straps, one of each net every 10.8 µm
+at the base's heights above the die's south edge, only where they cross:
+9 VSS and 8 VDD rows over the 92.88 µm die, 578 feed points against 657.
+The same power in 12.6% less area raises the current density by about 14%,
+so the drop is planned near 1.4% against the block's 1.5%, with the tables
+setting it as in the base.
+
+On this outline the top's last VDD strap lies 83.7 µm above the die's
+south edge, 7 µm below the core's north edge (2.7 µm in the base), so the
+top rows take their VDD current along the M5 straps from the M6 strap
+below. The grid stage left two VDD M5 straps beside the residue macros of
+lanes 1 and 3 ending at their last M6 crossing, 3.4 µm short of the north
+edge, and the first layout dropped 1.56% on VDD in the top rows east of
+lane 3's residue macro. The derivative's M5 straps therefore run to the
+core's edges, with the base's width and pitch.
+
+Area accounting
+~~~~~~~~~~~~~~~
+
+Layout adds cells to the synthesized netlist. By kind, from the routed
+layouts of release 1.3 (``scripts/cell_kinds.py``, ``make cell-kinds``,
+whose totals equal sign-off's ``synth_cells`` and ``placed_cells``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - base ``dpd``
+     - grade ``dpd_fast``
+   * - synthesized
+     - 41,260
+     - 41,700
+   * - spare cells
+     - +480
+     - +480
+   * - clock tree: buffers, memory buffers, balancing pads
+     - +682, +12, +425
+     - +727, +12, +430
+   * - port buffers
+     - +581
+     - +577
+   * - repair buffers: slew, capacitance, fanout, long wires
+     - +1,496
+     - +1,692
+   * - repair buffers: setup
+     - +1,377
+     - 0
+   * - hold buffers
+     - +2,386
+     - +1,883
+   * - ties
+     - +442
+     - +442
+   * - logic of cones rebuilt for setup, net of the cells they replace
+     - +406
+     - +29
+   * - other removed cells
+     - −18
+     - −11
+   * - placed
+     - 49,529
+     - 47,961
+
+The grade adds about 2,000 cells fewer at the shorter period for two
+reasons. Setup repair before the tree, which sizes every cell at once,
+met the base's clock by sizing alone and then still added 1,382 buffers
+and rebuilt 877 cones for 0.7 ps; at 800 ps the same buffering made the
+worst path worse, was taken back, and the grade closed by threshold-voltage
+swaps. In the routed base every one of those buffers has at least 58.6 ps
+of setup slack at SS, and half have more than 194 ps. The grade's tree,
+with its root beside the port, is about 80 ps shorter, so the derated
+spread between launch and capture clocks is smaller, and hold repair after
+the tree padded 1,077 endpoints against the base's 1,367, mostly on the
+scan links.
+
+The derivative's settings leave out the buffering step of that repair
+(``-skip_buffering`` in its placement stages), since those buffers go to
+paths that met, and on the compact outline two weak ones on a 30 µm wire
+missed by 84 ps on the global routes. Repair still buffers in its other
+steps, so the setup buffers fall from 1,377 to about 1,150 and the rebuilt
+cones from 1,435 to about 90. The 10 ps hold margin stays: it is
+the reserve for flat timing at the top, which reads hold inside the block
+a few picoseconds worse than the block alone.
+
+Clock tree
+~~~~~~~~~~
+
+The tree takes the speed grade's tree stage, with the root move, so a
+root that the builder leaves more than 20 µm from its port moves beside
+it. The mean insertion delay at SS is planned below the base's 407 ps,
+with the port registers within 44 ps of the mean.
+
+The branches are evened out on the placement and on the global routes, as
+in the base. With the root at the west edge, the long trunks to the east
+strip read slower on the global routes than they are once routed, and the
+first routed layout had the east strip's registers about 30 ps earlier
+than lane 0's, a skew of 45.1 ps at SS against the 44 ps bound. The
+derivative's ECO stage therefore pads the earliest branches once more on
+the routed layout's extraction, each with one pad cell, until every
+register lies within 36 ps of the latest.
+
 RTL freeze
 ----------
 
