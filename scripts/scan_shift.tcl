@@ -43,10 +43,10 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop $inst $inversions]
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend queue $output [expr {$inversions + [string match INV* $master]}]
+          lappend queue $output [expr {$inversions + [string match *INV* $master]}]
         }
       }
     }
@@ -75,7 +75,7 @@ proc clock_port {inst} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set iterm [$inst findITerm A]
     } else {
       return ""
