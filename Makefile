@@ -193,10 +193,12 @@ fi
 endef
 
 # The metal revision, the final revision and the speed grade start from the base's layout, so they are built
-# only after the base's build passed. The four levels are then built and signed off side by side, each with
-# SIGNOFF_THREADS for the sign-off command, and their outputs are printed in turn once all have ended.
+# only after the base's build passed. The levels are then built and signed off side by side, at most
+# SIGNOFF_JOBS at a time, each with SIGNOFF_THREADS for the sign-off command, and their outputs are printed
+# in turn once all have ended.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_LEVELS = dpd dpd_metal1 dpd_final dpd_fast
+SIGNOFF_JOBS ?= 5
+SIGNOFF_LEVELS = dpd dpd_metal1 dpd_final dpd_fast dpd_compact
 LEVEL_BUILD_dpd = $(SIGNOFF_BUILD)
 LEVEL_CHECKS_dpd = $(OWN_CHECKS)
 LEVEL_BUILD_dpd_metal1 = $(METAL1_SIGNOFF_BUILD)
@@ -205,20 +207,19 @@ LEVEL_BUILD_dpd_final = $(FINAL_SIGNOFF_BUILD)
 LEVEL_CHECKS_dpd_final = $(FINAL_SIGNOFF_CHECKS)
 LEVEL_BUILD_dpd_fast = $(FAST_BUILD)
 LEVEL_CHECKS_dpd_fast = $(FAST_OWN_CHECKS)
+LEVEL_BUILD_dpd_compact = $(COMPACT_BUILD)
+LEVEL_CHECKS_dpd_compact = $(COMPACT_OWN_CHECKS)
 
-.PHONY: signoff signoff-base-build $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+.PHONY: signoff signoff-base-build $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(addprefix signoff-out-,$(SIGNOFF_LEVELS))
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	@echo "=== base build"; \
 	  if $(MAKE) --no-print-directory $(SIGNOFF_BUILD) $(CELL_MODELS) > $(SIGNOFF_LOGS)/base_build.log 2>&1; then \
 	    echo "PASS base build" > $(SIGNOFF_LOGS)/summary_build.txt; \
-	    for level in $(SIGNOFF_LEVELS); do \
-	      $(MAKE) --no-print-directory signoff-level-$$level > $(SIGNOFF_LOGS)/$$level.out 2>&1 & \
-	    done; \
-	    wait; \
+	    $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-out-,$(SIGNOFF_LEVELS)); \
 	    echo "=== released layouts" > $(SIGNOFF_LOGS)/released.out; \
 	    if $(MAKE) --no-print-directory check-released check-released-bad >> $(SIGNOFF_LOGS)/released.out 2>&1; then \
-	      echo "PASS released layouts, byte for byte release 1.2's" >> $(SIGNOFF_LOGS)/summary_build.txt; \
+	      echo "PASS released layouts, byte for byte release 1.3's" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    else \
 	      echo "FAIL released layouts, see $(SIGNOFF_LOGS)/released.out" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    fi; \
@@ -246,6 +247,10 @@ signoff:
 	  done; \
 	  exit $$failed
 
+# one level's run with its output in a file of its own
+$(addprefix signoff-out-,$(SIGNOFF_LEVELS)): signoff-out-%:
+	@$(MAKE) --no-print-directory signoff-level-$* > $(SIGNOFF_LOGS)/$*.out 2>&1 || true
+
 # one level's build, sign-off and own checks, with its summary lines in a file of its own
 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 	@failed=0; summary=""; built=0; \
@@ -258,3 +263,6 @@ include eco/metal1.mk
 include flow/final.mk
 include flow/metal1.mk
 include flow/fast.mk
+include flow/compact.mk
+include scripts/cells.mk
+include scripts/derivative.mk
