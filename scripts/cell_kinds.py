@@ -26,6 +26,8 @@ ADDED = [
     ("clock tree", "memory clock buffers", "insert_buffer", r"clkmacro_\d+", BUFFER),
     ("clock tree", "balancing pads on the placed tree", "balance_clock", r"clock_pad_\w+_\d+", BUFFER),
     ("clock tree", "balancing pads on global routes", "balance_clock", r"clock_route_pad_\w+_\d+", BUFFER),
+    ("clock tree", "pads of the earliest branches on the routed layout", "trim_early_branches",
+     r"clock_trim_pad_\d+", BUFFER),
     ("port buffers", "inputs", "buffer_ports", r"input\d+", BUFFER),
     ("port buffers", "outputs", "buffer_ports", r"output\d+", BUFFER),
     ("repair buffers", "slew and capacitance", "repair_design", r"load_slew\d+", BUFFER),
