@@ -13,7 +13,7 @@ COMPACT_NETLIST = $(COMPACT_PNR_DIR)/final.v
 # are (doc/plan.rst, section Compact derivative):
 # - the compact slot's outline, 41 rows of 183.6 um, without the final revision's filter band;
 # - each lane's capture pair beside its table, not above it, with 4 um of open rows on the macros' pin sides;
-# - the base's grid, with its M5 straps run to the core's edges;
+# - the base's grid, with its M5 straps run through the core, and kept off the supply pins at the finish;
 # - no buffers from setup repair before the tree;
 # - the speed grade's tree stage, which moves a root left far from its port to beside it;
 # - a floor of -60 ps on the global routes, since their estimate read the readback paths from the far lanes
@@ -27,7 +27,8 @@ COMPACT_LAYOUT_SETTINGS = CORE_WIDTH=183.6 CORE_HEIGHT=88.56 ENGINE_GROWTH=0 \
   SCRIPT_4_place=flow/place_compact.tcl SCRIPT_6_detail=flow/detail_compact.tcl \
   SCRIPT_7_cts=flow/cts_fast.tcl CTS_ROOT_DISTANCE=20 ROUTE_SLACK_FLOOR=-60 \
   SCRIPT_9_eco=flow/eco_compact.tcl ECO_ROUTE_CALLS=3 ECO_SLEW_MARGIN=10 ECO_SWAP_PASSES=3 \
-  CLOCK_TRIM_BOUND=36 CLOCK_TRIM_PADS='BUFx2_ASAP7_75t_SL 14 BUFx2_ASAP7_75t_L 18 BUFx2_ASAP7_75t_R 24'
+  CLOCK_TRIM_BOUND=36 CLOCK_TRIM_PADS='BUFx2_ASAP7_75t_SL 14 BUFx2_ASAP7_75t_L 18 BUFx2_ASAP7_75t_R 24' \
+  SCRIPT_10_finish=flow/finish_compact.tcl
 
 COMPACT_LAYOUT = $(MAKE) --no-print-directory PNR_DIR=$(COMPACT_PNR_DIR) NETLIST=$(COMPACT_NETLIST_SYNTH) \
   $(COMPACT_LAYOUT_SETTINGS)

@@ -12,9 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M2 -width $::env(PDN_RAIL_WIDTH) -followpins
-# The M5 straps run to the core's edges. Left to end at their last M6 crossing, two VDD straps beside the
+# The M5 straps run through the core. Left to end at their last M6 crossing, two VDD straps beside the
 # residue macros of lanes 1 and 3 stopped 3.4 um short of the north edge, where the nearest VDD strap of the
 # top's M8 lies 7 um lower on this outline, and the top rows east of lane 3's residue macro dropped 1.56%.
+# The grid can only run them to the die's edges, where it makes them pins as well; the finish stage takes
+# those off.
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET) \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
