@@ -729,8 +729,11 @@ top rows take their VDD current along the M5 straps from the M6 strap
 below. The grid stage left two VDD M5 straps beside the residue macros of
 lanes 1 and 3 ending at their last M6 crossing, 3.4 µm short of the north
 edge, and the first layout dropped 1.56% on VDD in the top rows east of
-lane 3's residue macro. The derivative's M5 straps therefore run to the
-core's edges, with the base's width and pitch.
+lane 3's residue macro. The derivative's M5 straps therefore run through
+the core, with the base's width and pitch. The grid stage can only run
+them to the die's edges, where it makes them supply pins, so their M5
+shapes are taken off the pins at the finish: the supply pins stay the M7 straps, as in
+the base, and the M5 wires end at the die's north and south edges.
 
 Area accounting
 ~~~~~~~~~~~~~~~
