@@ -248,8 +248,9 @@ signoff:
 	  exit $$failed
 
 # one level's run with its output in a file of its own
+# A level's build steps depend on each other by their order alone, so each level runs them one at a time.
 $(addprefix signoff-out-,$(SIGNOFF_LEVELS)): signoff-out-%:
-	@$(MAKE) --no-print-directory signoff-level-$* > $(SIGNOFF_LOGS)/$*.out 2>&1 || true
+	@$(MAKE) --no-print-directory -j 1 signoff-level-$* > $(SIGNOFF_LOGS)/$*.out 2>&1 || true
 
 # one level's build, sign-off and own checks, with its summary lines in a file of its own
 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
