@@ -195,9 +195,10 @@ endef
 # The metal revision, the final revision and the speed grade start from the base's layout, so they are built
 # only after the base's build passed. The levels are then built and signed off side by side, at most
 # SIGNOFF_JOBS at a time, each with SIGNOFF_THREADS for the sign-off command, and their outputs are printed
-# in turn once all have ended.
+# in turn once all have ended. Five sign-offs at once, each up to 7.6 GB, ran the machine's 47 GB out
+# beside a CI run, and one was killed.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS = dpd dpd_metal1 dpd_final dpd_fast dpd_compact
 LEVEL_BUILD_dpd = $(SIGNOFF_BUILD)
 LEVEL_CHECKS_dpd = $(OWN_CHECKS)
