@@ -7,7 +7,7 @@ the uncertainty in, and ideal clocks until the clock tree is built. Hold
 is at FF. Area is the placed standard-cell area without taps. The record
 of each deciding run is in the file named in the last column.
 
-runs/signoff.csv holds the main figures of the four levels from run clean11. The sign-off
+runs/signoff.csv holds the main figures of the five levels from run clean13. The sign-off
 command writes it in ``make signoff SIGNOFF_FLAGS=--record`` and checks
 every later whole run against it within 2%.
 
@@ -361,4 +361,124 @@ every later whole run against it within 2%.
      - 0
      - 0 router markers, sign-off drc pass
      - 49,529, metal1 49,529, final 51,989, fast 47,961
+     - signoff-release.rst
+   * - a1
+     - dev build
+     - 4
+     - compact derivative to global route: the base's settings on the
+       41-row outline
+     - +50.7 placed, −83.5 global
+     - −212.2 global
+     - not run
+     - 4 edges over, 0 short
+     - not run
+     - 46,906 at detailed placement
+     - signoff-compact.rst
+   * - a2
+     - dev build
+     - 4
+     - compact derivative to the tree: setup repair before the tree cut
+       to failing paths changed no cell
+     - −40.5 placed
+     - −298.3 placed
+     - not run
+     - not run
+     - not run
+     - not run
+     - signoff-compact.rst
+   * - a3
+     - dev build
+     - 4
+     - compact derivative to global route: no setup buffering before
+       the tree
+     - +52.2 placed, −68.2 global
+     - −1,266.3 global
+     - not run
+     - 5 edges over, 0 short
+     - not run
+     - not run
+     - signoff-compact.rst
+   * - a4
+     - dev build
+     - 4
+     - compact derivative, capture pairs beside the tables: global route,
+       then a copy routed to GDS (a4r)
+     - +45.2 placed, −45.4 global, +12.3 routed
+     - 0 routed
+     - +10.1 (FF, flow)
+     - 26 edges over, 0 short
+     - 0 router markers
+     - not counted
+     - signoff-compact.rst
+   * - a5
+     - dev build
+     - 4
+     - compact derivative, a4 with wires buffered at 60 µm: global route
+     - +34.5 placed, −37.7 global
+     - −82.9 global
+     - not run
+     - 12 edges over, 0 short
+     - not run
+     - not run
+     - signoff-compact.rst
+   * - d1
+     - dev build of a4 with the base's ECO stage
+     - 4
+     - compact derivative to GDS and sign-off: slew, drop (1.56%) and
+       the project's skew bound missed
+     - +25.1 (sign-off)
+     - 0
+     - +7.5 (FF)
+     - 26 edges over, 0 short
+     - 0 router markers, sign-off drc pass
+     - 49,243
+     - signoff-compact.rst
+   * - d7
+     - 1d91b90 with the scan trace fix, dev build
+     - 4
+     - compact derivative to GDS and sign-off: every check passed but
+       the record; M5 supply pins at the die's edges
+     - +34.9 (sign-off)
+     - 0
+     - +6.8 (FF)
+     - 16 edges over, 0 short
+     - 0 router markers, sign-off drc pass
+     - 49,487
+     - signoff-compact.rst
+   * - d10
+     - 389a425, dev build
+     - 4
+     - d7's layout with the M5 shapes taken off the supply pins at the
+       finish; views committed
+     - +34.9
+     - 0
+     - +6.8 (FF)
+     - 16 edges over, 0 short
+     - 0 router markers
+     - 49,487
+     - signoff-compact.rst
+   * - clean13
+     - 21ff1c0
+     - 4
+     - make signoff --record from a clean checkout, five levels side by
+       side: SIGNOFF PASS for four, the metal revision's sign-off killed
+       for want of memory; record written, released layouts unchanged
+     - +34.7, final +25.3, fast +10.3, compact +34.9
+     - 0
+     - +7.9, final +8.6, fast +8.2, compact +6.8 (FF)
+     - 0 short
+     - 0 router markers, sign-off drc pass
+     - 49,529, final 51,989, fast 47,961, compact 49,487
+     - signoff-release.rst
+   * - clean13b
+     - 21ff1c0, clean13's folder
+     - 4
+     - the metal revision's level alone: build, sign-off with --record
+       and own checks: SIGNOFF PASS, layout byte for byte release 1.3's
+     - +34.7
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers, sign-off drc pass
+     - 49,529, 6 spares rewired
      - signoff-release.rst

@@ -1,6 +1,44 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Run clean13 was ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8
+SIGNOFF_THREADS=4`` on a clean checkout of commit 21ff1c0, in 95 minutes.
+After the base's build the five levels were built, signed off and checked
+side by side, the compact derivative on its own outline
+(runs/signoff-compact.rst). The DEF and database of each released level
+equalled release 1.3's digests (``make check-released``), and the
+derivative's layout was byte for byte that of the development build d10
+(final DEF sha 72da1f85...). The record was written with a row set for
+``dpd_compact``, and the rows of the other levels came out unchanged.
+
+::
+
+    PASS released layouts, byte for byte release 1.3's
+    PASS dpd signoff: SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    FAIL dpd_metal1 signoff: Killed
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_fast signoff: SIGNOFF PASS dpd_fast: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_compact signoff: SIGNOFF PASS dpd_compact: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_compact compact-compare-def
+    PASS dpd_compact compact-spares
+    PASS dpd_compact cell-kinds
+
+The metal revision's sign-off was killed by the kernel when the five
+sign-offs and a CI run on the same machine ran its 47 GB of memory out,
+and its power estimate, drop maps and views, which read that sign-off,
+failed with it; its build and its other own checks passed. Every own
+check of the other four levels passed: 14 for the base, 11 for the final
+revision, 12 for the grade and 16 for the derivative. The level was run
+again alone in the same folder (``make signoff-out-dpd_metal1
+SIGNOFF_FLAGS=--record``, run clean13b): SIGNOFF PASS for ``dpd_metal1`` (30 checks), all 15 own
+checks passing, its layout again byte for byte release 1.3's, its record
+rows unchanged and its worst-path lists the same. ``make signoff``
+now signs off at most four levels at a time (``SIGNOFF_JOBS``). The
+figures of the README come from these two runs.
+
 Release 1.3
 -----------
 
@@ -180,7 +218,9 @@ runs/worst-paths-dpd.rst, runs/worst-paths-metal1.rst,
 runs/worst-paths-final.rst and runs/worst-paths-fast.rst hold the ten
 worst setup paths at SS and hold paths at FF in ``func`` and the five
 worst of each in ``shift``, from the timing reports of run clean12, the
-release run, which gave the same lists as run clean11. The
+release run of release 1.3, which gave the same lists as run clean11;
+runs clean13 and clean13b gave the same lists again. runs/worst-paths-compact.rst
+holds the compact derivative's, from run clean13. The
 base's and the metal revision's lists are the same, since the ECO changed
 no path among them.
 
@@ -226,6 +266,13 @@ no path among them.
      - the one-period bound of ``set_max_delay`` on the crossings,
        which shift keeps from ``func`` (800 ps in the grade)
      - nothing needed
+
+In the compact derivative the worst setup path is a lane stage
+(+34.9 ps, pair 2's product sum into its total), then the engine's enable
+of pair 1's residue macro (+47.8 ps) and the register decode (+51.5 ps);
+the worst hold path at FF is pair 2's lane code into its glitch
+corrector (+6.8 ps); the ECO stage's own timing read the worst hold at FF
+as +9.2 ps.
 
 The table read to the DAC, the final revision's worst class in release
 1.1 (+63.0 ps), is no longer among the ten worst of any level

@@ -18,6 +18,25 @@ dpd,setup_slack_ns,0.034736
 dpd,synth_cells,41260
 dpd,timed_endpoints,36518
 dpd,wire_length_um,419331
+dpd_compact,bench_latency_cycles,10
+dpd_compact,bench_passthrough_cycles,2
+dpd_compact,bench_sample_rate_msps,1125
+dpd_compact,bench_workload_from_ns,129742
+dpd_compact,bench_workload_to_ns,131782
+dpd_compact,cell_area_um2,7914.01
+dpd_compact,core_area_um2,16259.6
+dpd_compact,die_area_um2,17253.4
+dpd_compact,die_aspect,2
+dpd_compact,excepted_endpoints,352
+dpd_compact,exceptions,18
+dpd_compact,hold_slack_ns,0.006848
+dpd_compact,max_delays_ns,0.8888
+dpd_compact,period_ns,0.8888
+dpd_compact,power_mw,122.987
+dpd_compact,setup_slack_ns,0.034877
+dpd_compact,synth_cells,41279
+dpd_compact,timed_endpoints,36518
+dpd_compact,wire_length_um,439822
 dpd_fast,bench_latency_cycles,10
 dpd_fast,bench_passthrough_cycles,2
 dpd_fast,bench_sample_rate_msps,1250
