@@ -1,7 +1,7 @@
 Maladin-DPD hand-off
 ====================
 
-Four levels of the block are delivered on one outline. The base
+Five levels of the block are delivered, four of them on one outline. The base
 revision ``dpd`` ships first. The metal revision ``dpd_metal1`` is the
 base with a fix to ``STATUS.CAUSE`` made in metal with the spare cells,
 and the ``ID`` revision 0x11. The final revision ``dpd_final`` takes the
@@ -9,9 +9,12 @@ same fix and adds the residue whitening filter. Each replaces the one
 before it in the same slot of the PHY's top, on the same pins, macros and
 power grid. The speed grade ``dpd_fast`` has the metal revision's
 function with ``clk`` at 800 ps (1.25 GHz), laid out anew for the same
-slot. All four are hardened flat. The first three are signed off against
-signoff/dpd.limits.toml, and the grade against the same limits with
-``clk`` at 800 ps (signoff/dpd_fast.limits.toml).
+slot, and the compact derivative ``dpd_compact`` has that function on a
+smaller outline for a smaller slot. All five are hardened flat. The first
+three are signed off against signoff/dpd.limits.toml, the grade against
+the same limits with ``clk`` at 800 ps (signoff/dpd_fast.limits.toml),
+and the derivative against them with the compact slot's outline
+(signoff/dpd_compact.limits.toml).
 
 Deliverables
 ------------
@@ -20,8 +23,9 @@ Deliverables
 ``make metal1-views`` those of the metal revision in
 ``build/views/dpd_metal1``, and ``make final-views`` those of the final
 revision in ``build/views/dpd_final``, and ``make fast-views`` those of
-the speed grade in ``build/views/dpd_fast``. ``make signoff`` builds each
-set after the sign-off of its level.
+the speed grade in ``build/views/dpd_fast``, and ``make compact-views``
+those of the compact derivative in ``build/views/dpd_compact``. ``make
+signoff`` builds each set after the sign-off of its level.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +144,53 @@ When the top takes the grade in place of the base, it changes:
   static drop is 1.39% on VDD and 1.04% on VSS, within its 1.5%.
 
 Software sees the metal revision's behaviour and ``ID`` revision 0x11.
+
+Compact derivative in a smaller slot
+------------------------------------
+
+The compact derivative ``dpd_compact`` has the metal revision's function
+and synthesized netlist, laid out anew on a smaller outline
+(runs/signoff-compact.rst). Its views are built by ``make compact-views``
+and kept under ``views/dpd_compact``. When the top takes it in place of
+the base, it changes:
+
+- The slot. The die is 185.76 × 92.88 µm (17,253 µm², 2:1), against the
+  base's 198.72 × 99.36 µm, with the same 1.08 µm and 2.16 µm core
+  margins.
+- The pin positions. Every pin stays on the base's edge and in the base's
+  order along it (``make compact-compare-def`` and sign-off's
+  ``pin_order``), but the positions follow the narrower lane columns and
+  the lower west edge. The pin order file's port, edge and order columns
+  equal the base's, and its positions and the LEF give the new places. Each pair's 16 residue pins lie
+  in 1.2 to 4.9 µm of the north edge, and the 160 pass-through bits keep
+  their 8.64 µm stretches between the supply straps.
+- The M8 crossings. The top's M8 straps keep their pitch of 10.8 µm and
+  their heights above the die's south edge, so 9 VSS and 8 VDD straps
+  cross the block and feed its 34 M7 straps of each net at 578 points
+  (``signoff/dpd_compact.sources.toml``). The M7 straps are the supply
+  pins, as in the base. The block's M5 supply straps run to the die's
+  north and south edges as wires, so the top keeps its own M5 off the
+  block's boundary there.
+- The insertion delays. At a 20 ps edge the derivative's ``clk``
+  registers lie 325 to 379 ps after the pin at SS, 238 to 283 ps at TT and
+  187 to 227 ps at FF, against the base's 319 to 359, 238 to 268 and 190 to
+  217 ps; its ``pclk`` registers lie 106 to 115, 80 to 89 and 65 to 73 ps
+  after the pin, within 2 ps of the base's. Sign-off's mean ``clk``
+  insertion with a ``BUFx2`` on the pin is 345, 250 and 196 ps at SS, TT
+  and FF.
+- The power per area. At the sustained workload sign-off gives 123.0
+  mW with the SRAMs counted twice, and 72.1 mW with the
+  specification's SRAM estimates (estimate), about the base's power in
+  12.6% less area: 4.18 W/mm² against the base's 3.63 W/mm² with
+  the estimates. The block's static drop is 1.33% on VDD and 1.03% on
+  VSS, within its 1.5%.
+
+The LEF differs from the base's in its size, pin places, obstructions and
+M7 supply pins (34 of each net), with the same pin names. The scan-chain
+file differs, since the chains are stitched by the new placement: the same
+nine chains and ports, other flops in another order, and scan shift
+through it passes (``make scan-shift``). Software sees the metal
+revision's behaviour and ``ID`` revision 0x11.
 
 Integration assumptions
 -----------------------
@@ -260,9 +311,9 @@ together, and err high.
 Rebuilding the views
 --------------------
 
-From a clean checkout, ``make signoff`` rebuilds the three levels, signs
+From a clean checkout, ``make signoff`` rebuilds the five levels, signs
 them off, and builds their views. For one level on an existing layout,
-``make views``, ``make metal1-views`` or ``make final-views``. ``make
-views-install``, ``make metal1-views-install`` and ``make
-final-views-install`` copy the LEF, Liberty, pin order and chain file into
-``views/`` for a commit.
+``make views``, ``make metal1-views``, ``make final-views``, ``make
+fast-views`` or ``make compact-views``. The ``-views-install`` target of
+each copies the LEF, Liberty, pin order and chain file into ``views/``
+for a commit.

@@ -798,8 +798,8 @@ The derivative's settings leave out the buffering step of that repair
 (``-skip_buffering`` in its placement stages), since those buffers go to
 paths that met, and on the compact outline two weak ones on a 30 µm wire
 missed by 84 ps on the global routes. Repair still buffers in its other
-steps, so the setup buffers fall from 1,377 to about 1,150 and the rebuilt
-cones from 1,435 to about 90. The 10 ps hold margin stays: it is
+steps, so the setup buffers fall from 1,377 to 1,214, and the cones
+rebuilt at placement from 877 to 92 (runs/signoff-compact.rst). The 10 ps hold margin stays: it is
 the reserve for flat timing at the top, which reads hold inside the block
 a few picoseconds worse than the block alone.
 
