@@ -482,3 +482,15 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 49,529, 6 spares rewired
      - signoff-release.rst
+   * - clean14
+     - cf6a412, release 1.4
+     - 4
+     - make signoff --release from a clean checkout, five levels SIGNOFF
+       PASS, record checked, layouts byte for byte clean13's
+     - +34.7, metal1 +34.7, final +25.3, fast +10.3, compact +34.9
+     - 0
+     - +7.9, metal1 +7.9, final +8.6, fast +8.2, compact +6.8 (FF)
+     - 0 short
+     - 0 router markers, sign-off drc pass
+     - 49,529, metal1 49,529, final 51,989, fast 47,961, compact 49,487
+     - signoff-release.rst

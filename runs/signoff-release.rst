@@ -39,6 +39,27 @@ rows unchanged and its worst-path lists the same. ``make signoff``
 now signs off at most four levels at a time (``SIGNOFF_JOBS``). The
 figures of the README come from these two runs.
 
+Run clean14 was ``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8
+SIGNOFF_THREADS=4`` on a clean checkout of commit cf6a412, release 1.4,
+in 100 minutes, with at most four sign-offs at a time. Sign-off
+applied the release bars and compared every main figure with the record
+of runs clean13 and clean13b. The five layouts were byte for byte those
+of clean13 (the derivative's DEF sha 72da1f85...), and the four released
+ones equalled release 1.3's digests.
+
+::
+
+    PASS released layouts, byte for byte release 1.3's
+    PASS dpd signoff: SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS dpd_metal1 signoff: SIGNOFF PASS dpd_metal1: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_fast signoff: SIGNOFF PASS dpd_fast: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_compact signoff: SIGNOFF PASS dpd_compact: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of the five levels passed again: 14, 15, 11, 12 and 16.
+CI on a clean clone of cf6a412 passed 54 of 54 steps in 32 minutes beside
+this run.
+
 Release 1.3
 -----------
 
