@@ -10,9 +10,9 @@ whitening filter of the final revision was reviewed the same way, from
 the statement of work and the filter's specification alone, and added
 findings 20 and 21. Both were fixed in the specification. Finding 22 is
 the change of the metal revision, with the test of each case it raises.
-Finding 23 is the speed grade ``dpd_fast``, and finding 24 the compact
-derivative ``dpd_compact``, each with the run or check that answers each
-of its risks.
+Finding 23 is the speed grade ``dpd_fast``, finding 24 the compact
+derivative ``dpd_compact`` and finding 25 the low-power revision
+``dpd_lp``, each with the run or check that answers each of its risks.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +257,27 @@ of its risks.
        compact-compare-def``, sign-off's pin order and the router's
        markers. Released levels: ``make check-released`` in ``make
        signoff`` against release 1.3's digests
+   * - 25
+     - The low-power revision takes out setup and hold buffers and changes
+       the clock tree, which moves hold at FF. Smaller tree buffers and
+       cells raise slew and delay, which moves setup at SS. The memories'
+       clocks pass clock gates of their own, an RTL change that must keep
+       every port cycle for cycle. Power falls but the grid is the base's,
+       so the drop must hold. The revision's settings could change the
+       released levels' builds.
+     - high
+     - The RTL change is limited to the memory clocks, and each changed
+       wrapper is proven equal to the final revision's. The revision has
+       its own tree stage and settings on the command line, and the base's
+       files stay as they are (plan, section Low-power revision).
+     - Hold: hold at FF and SS in sign-off and the +5 ps bar, and each
+       attempt's tree and ECO reports. Setup: sign-off at SS and each
+       attempt's placed, tree and routed slack. Function: the locked
+       testbench, coverage and mutants in sign-off, ``make prove-lp`` and
+       its bad case ``make prove-lp-bad``, and sign-off's equivalence of
+       netlist and RTL. Drop: sign-off's drop with the base's feed points
+       and the 1.5% goal. Released levels: ``make check-released`` in
+       ``make signoff`` against release 1.4's digests
 
 Cases worked through the filter without a fault: widths and saturation
 with full-scale residues and the largest taps of both signs, the exact

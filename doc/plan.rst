@@ -820,6 +820,212 @@ derivative's ECO stage therefore pads the earliest branches once more on
 the routed layout's extraction, each with one pad cell, until every
 register lies within 36 ps of the latest.
 
+Low-power revision
+------------------
+
+The low-power revision ``dpd_lp`` carries the final revision's function,
+cycle for cycle at every port, on the base's outline, pins, macros and
+supply grid, so the top can take it in the final revision's place. Its
+goal is 121.2 mW at the sustained window by sign-off's figure, the final
+revision's 123.8 mW less 8% of its 33.0 mW outside the SRAM macros, and
+70.5 mW with the specification's SRAM estimates.
+
+Power breakdown
+~~~~~~~~~~~~~~~
+
+The breakdown is taken from the final revision's released layout and its
+sign-off run (``make power-breakdown``, scripts/power_breakdown.py), at TT
+over the sustained window of the workload (129,982 to 132,022 ns). A
+combinational cell goes to the unit that holds most of the registers,
+macros and output ports that its output reaches.
+
+.. list-table:: Power by unit, final revision (mW)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - total
+   * - lanes
+     - 22,919
+     - 13.762
+   * - glitch correctors
+     - 2,676
+     - 1.831
+   * - capture
+     - 2,520
+     - 0.480
+   * - engine
+     - 13,314
+     - 7.152
+   * - whitening filter
+     - 2,168
+     - 0.989
+   * - registers and sequencer
+     - 4,524
+     - 0.228
+   * - pass-through
+     - 1,062
+     - 1.206
+   * - clock tree and clock gates
+     - 1,260
+     - 6.617
+   * - port buffers, spares, scan outputs
+     - 1,094
+     - 0.812
+   * - capture RAMs, timing views
+     - 8
+     - 25.352
+   * - glitch tables, timing views
+     - 4
+     - 25.375
+   * - SRAM estimates that sign-off adds
+     - 12
+     - 40.000
+   * - block
+     - 52,001
+     - 123.803
+
+.. list-table:: Power by kind of cell, final revision (mW)
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - internal
+     - switching
+     - total
+   * - clock tree buffers and pads
+     - 1,180
+     - 3.081
+     - 3.404
+     - 6.489
+   * - clock gates
+     - 80
+     - 0.065
+     - 0.062
+     - 0.127
+   * - flops
+     - 8,950
+     - 11.822
+     - 2.361
+     - 14.186
+   * - logic
+     - 34,601
+     - 4.319
+     - 5.083
+     - 9.414
+   * - slew, capacitance and fanout repair
+     - 1,171
+     - 0.063
+     - 0.348
+     - 0.414
+   * - setup buffers and rebuilt cones
+     - 2,157
+     - 0.124
+     - 0.945
+     - 1.072
+   * - hold buffers
+     - 2,338
+     - 0.448
+     - 0.124
+     - 0.572
+   * - port buffers
+     - 580
+     - 0.146
+     - 0.600
+     - 0.746
+   * - ties and spares
+     - 932
+     - 0.055
+     - 0.000
+     - 0.055
+   * - macros, timing views
+     - 12
+     - 48.450
+     - 0.730
+     - 50.727
+
+Leakage is 1.574 mW, of which the macros draw 1.547 mW. The standard
+cells leak 0.027 mW: 6,139 LVT cells 0.007 mW, 44,500 RVT cells 0.006 mW
+and 1,350 SLVT cells 0.014 mW. Threshold voltage therefore has no leakage
+to recover at TT. It does not move internal power either: the final
+revision's 642 tree buffers taken from LVT to RVT changed the clock
+group by less than 0.001 mW.
+
+Of the 8,950 flops, 8,165 (91.2%) take their clock from one of the 80
+clock gates. In the window the gates of the lane stages and of the glitch
+correctors are open every cycle, since every pair runs at full rate, and
+the engine's accumulator and stream gates are open 91% of the time, so
+the flops' clock pins draw most of their 11.8 mW of internal power. Of the
+4,621 flops clocked every cycle, 1,015 (1.306 mW) see data that does not
+change in the window. For 842 of them (1.101 mW) that is the data's doing:
+bits of the lanes' carry-save products (``product_carry``,
+``product_sum``) and of the engine's accumulators that the workload's
+coefficients leave at zero, whose other bits toggle. Only 173 flops
+(0.205 mW) belong to registers that hold still as a whole, led by the
+lanes' ``valid`` pipeline (28 flops), the table wait counter, the round
+counter and the update index. Gating them would save at most 0.2 mW,
+less the gates' own power.
+
+The macros' own clocks are counted apart. Every macro clock pin runs at
+the clock's full rate, 3.03 mW of clock pin power for each clock pin. The
+capture RAMs are enabled 12.7% of the window (``ce_in``), and the
+tables' write ports are never enabled in it (``wen_in``), while their
+read ports read every cycle. The specification's estimates of 3.0 and
+4.0 mW for each macro do not move with these clocks, but sign-off's
+timing views do.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - saving planned
+     - timing cost
+     - tested by
+   * - memory clocks running while the memories are idle
+     - about 33 mW of the macros' view power (8 × 3.03 mW × 87% and
+       4 × 3.03 mW); none in the estimate
+     - the memory's clock passes its gate, and the gate's enable must meet
+       its setup half a leaf earlier than a register
+     - RTL patch with its proof, in every layout
+   * - setup buffering before the tree on paths that meet
+     - about 0.5 mW of the 1.07 mW of setup buffers (their switched load
+       stays on the drivers)
+     - placed slack, bar −40 ps at SS before the tree
+     - attempt L1
+   * - tree leaves of eight-fold buffers
+     - about 0.9 mW (the final's tree with four-fold leaves in place of its
+       eight-fold ones: clock group 6.59 to 5.68 mW)
+     - clock slew under 45 ps at the registers, more leaves
+     - attempt L2
+   * - twelve-fold trunk buffers, 437 balancing pads
+     - about 0.3 mW
+     - insertion delay, skew
+     - attempt L3
+   * - hold padding to a 10 ps margin before routing
+     - about 0.1 mW of the 0.57 mW of hold buffers
+     - hold at FF after the ECO, bar +5 ps
+     - attempt L3
+   * - cells sized up beyond what their paths need
+     - up to 0.3 mW
+     - setup at SS
+     - power recovery of the repair on L2's tree
+   * - leakage by threshold voltage
+     - 0.0 mW: cells leak 0.027 mW
+     - none
+     - no attempt
+   * - registers that never change, clocked every cycle
+     - at most 0.2 mW
+     - a gate for each
+     - not taken: below the gates' own cost in area and tree branches
+
+The layout causes add up to about 2.0 mW of the 2.6 mW that the estimate
+bar needs, so that bar may stay out of reach without changes to the
+datapath, which the function does not allow. The locked goal of 121.2 mW
+is met by the memory clocks alone.
+
 RTL freeze
 ----------
 
