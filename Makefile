@@ -192,14 +192,14 @@ else \
 fi
 endef
 
-# The metal revision, the final revision and the speed grade start from the base's layout, so they are built
+# The metal, final and low-power revisions and the speed grade start from the base's layout, so they are built
 # only after the base's build passed. The levels are then built and signed off side by side, at most
 # SIGNOFF_JOBS at a time, each with SIGNOFF_THREADS for the sign-off command, and their outputs are printed
 # in turn once all have ended. Five sign-offs at once, each up to 7.6 GB, ran the machine's 47 GB out
 # beside a CI run, and one was killed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS = dpd dpd_metal1 dpd_final dpd_fast dpd_compact
+SIGNOFF_LEVELS = dpd dpd_metal1 dpd_final dpd_fast dpd_compact dpd_lp
 LEVEL_BUILD_dpd = $(SIGNOFF_BUILD)
 LEVEL_CHECKS_dpd = $(OWN_CHECKS)
 LEVEL_BUILD_dpd_metal1 = $(METAL1_SIGNOFF_BUILD)
@@ -210,6 +210,8 @@ LEVEL_BUILD_dpd_fast = $(FAST_BUILD)
 LEVEL_CHECKS_dpd_fast = $(FAST_OWN_CHECKS)
 LEVEL_BUILD_dpd_compact = $(COMPACT_BUILD)
 LEVEL_CHECKS_dpd_compact = $(COMPACT_OWN_CHECKS)
+LEVEL_BUILD_dpd_lp = $(LP_BUILD)
+LEVEL_CHECKS_dpd_lp = $(LP_OWN_CHECKS)
 
 .PHONY: signoff signoff-base-build $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(addprefix signoff-out-,$(SIGNOFF_LEVELS))
 signoff:
@@ -220,7 +222,7 @@ signoff:
 	    $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-out-,$(SIGNOFF_LEVELS)); \
 	    echo "=== released layouts" > $(SIGNOFF_LOGS)/released.out; \
 	    if $(MAKE) --no-print-directory check-released check-released-bad >> $(SIGNOFF_LOGS)/released.out 2>&1; then \
-	      echo "PASS released layouts, byte for byte release 1.3's" >> $(SIGNOFF_LOGS)/summary_build.txt; \
+	      echo "PASS released layouts, byte for byte release 1.4's" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    else \
 	      echo "FAIL released layouts, see $(SIGNOFF_LOGS)/released.out" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    fi; \
@@ -262,9 +264,12 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 include flow/views.mk
 include eco/eco.mk
 include eco/metal1.mk
+include eco/lp.mk
 include flow/final.mk
 include flow/metal1.mk
 include flow/fast.mk
 include flow/compact.mk
 include scripts/cells.mk
 include scripts/derivative.mk
+include scripts/breakdown.mk
+include flow/lp.mk
