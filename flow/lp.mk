@@ -52,14 +52,15 @@ lp-layout: lp-start
 
 # standard-cell power of a stage's database, with the activity of a signed-off run, to judge an attempt
 # before routing
-STAGE_POWER_ACTIVITY ?= build/signoff/dpd_final/activity/activity.tcl
+STAGE_POWER_ACTIVITY ?= build/signoff/dpd_lp/activity/activity.tcl
+STAGE_POWER_PINS ?= all
 LP_STAGES ?= 4_place 6_detail 7_cts
 .PHONY: lp-stage-power
 lp-stage-power:
-	@test -f $(STAGE_POWER_ACTIVITY) || { echo "no activity $(STAGE_POWER_ACTIVITY): sign off the final revision first"; exit 1; }
+	@test -f $(STAGE_POWER_ACTIVITY) || { echo "no activity $(STAGE_POWER_ACTIVITY): sign off a layout of the revision first"; exit 1; }
 	@mkdir -p $(LP_PNR_DIR)/reports $(LP_PNR_DIR)/logs
 	@for stage in $(LP_STAGES); do \
-	  STAGE_ODB=$(LP_PNR_DIR)/results/$$stage.odb STAGE_ACTIVITY=$(STAGE_POWER_ACTIVITY) \
+	  STAGE_ODB=$(LP_PNR_DIR)/results/$$stage.odb STAGE_ACTIVITY=$(STAGE_POWER_ACTIVITY) STAGE_ACTIVITY_PINS=$(STAGE_POWER_PINS) \
 	    STAGE_OUT=$(LP_PNR_DIR)/reports/$${stage}_power.txt RESULTS_DIR=$(LP_PNR_DIR)/results REPORTS_DIR=$(LP_PNR_DIR)/reports \
 	    $(call run_layout,scripts/stage_power.tcl,$(LP_PNR_DIR)/logs/$${stage}_power.log) > /dev/null \
 	    || { tail -n 20 $(LP_PNR_DIR)/logs/$${stage}_power.log; exit 1; }; \
@@ -96,15 +97,20 @@ lp-check-liberty:
 # the whole revision: sources, synthesis and the layout on the base's grid
 LP_BUILD = lp-sources lp-design lp-synth lp-layout lp-views-rebuilt
 
-LP_OWN_CHECKS = lp-same-rtl prove-lp prove-lp-bad lp-compare-def lp-floorplan-check lp-equivalence \
+# the tree is held below the final revision's mean insertion delay at SS, 357 ps in run clean14, at its
+# latest register
+LP_CLOCK_LATENCY_LIMIT = 357
+
+LP_OWN_CHECKS = lp-same-rtl prove-lp prove-lp-bad lp-compare-def lp-floorplan-check lp-equivalence lp-root lp-root-bad \
   scan-shift:NETLIST=$(LP_NETLIST):SCAN_DIR=$(CHECKS_DIR)/lp_scan_shift \
   xprop:NETLIST=$(LP_NETLIST):RTL_DESIGN=$(LP_DESIGN):XPROP_DIR=$(CHECKS_DIR)/lp_xprop \
   vt-share:DEF=$(LP_DEF):VT_NAME=vt_share_lp \
-  clock-report:CLOCK_DEF=$(LP_DEF):REPORTS_DIR=$(LP_PNR_DIR)/reports \
+  clock-report:CLOCK_DEF=$(LP_DEF):REPORTS_DIR=$(LP_PNR_DIR)/reports:CLOCK_LATENCY_LIMIT=$(LP_CLOCK_LATENCY_LIMIT) \
   worst-paths:PATHS_RUN=build/signoff/dpd_lp:PATHS_OUT=build/paths/worst_paths_lp.rst \
   power-estimate:POWER_RUN=build/signoff/dpd_lp:POWER_OUT=build/power/estimate_dpd_lp.rst:POWER_LIMITS=signoff/dpd_lp.limits.toml \
   drop-maps:DROP_RUN=build/signoff/dpd_lp:DROP_NAME=dpd_lp \
-  lp-views lp-check-liberty
+  power-breakdown:BREAKDOWN_RUN=build/signoff/dpd_lp:BREAKDOWN_NETLIST=$(LP_NETLIST):BREAKDOWN_LIMITS=signoff/dpd_lp.limits.toml:BREAKDOWN_OUT=build/breakdown/dpd_lp.rst \
+  lp-spares lp-views lp-check-liberty
 
 # power over the whole workload run in place of the sustained window, from a copy of a level's
 # configuration without its window
@@ -144,3 +150,41 @@ lp-pictures:
 	  PICTURE_RESOLUTION=0.15 PICTURE_CELLS_ONLY=1 QT_QPA_PLATFORM=offscreen $(OPENROAD_SCRIPT) flow/picture.tcl > /dev/null
 	python3 scripts/congestion_map.py $(LP_PNR_DIR)/reports/8_global.guide \
 	  $(LP_PNR_DIR)/reports/8_global_congestion.rpt $(LP_PICTURES)/congestion.png
+
+# standard-cell power at each corner on a signed-off layout, with its sign-off run's extraction and activity
+CORNER_POWER_LEVEL ?= dpd_lp
+CORNER_POWER_ODB ?= $(LP_PNR_DIR)/results/10_finish.odb
+CORNER_POWER_OUT = build/power/corners_$(CORNER_POWER_LEVEL)
+.PHONY: power-corners
+power-corners:
+	@mkdir -p $(CORNER_POWER_OUT)
+	@for corner in SS TT FF; do \
+	  STAGE_ODB=$(CORNER_POWER_ODB) STAGE_CORNER=$$corner STAGE_SPEF=build/signoff/$(CORNER_POWER_LEVEL)/parasitics/$$corner.spef \
+	    STAGE_ACTIVITY=build/signoff/$(CORNER_POWER_LEVEL)/activity/activity.tcl STAGE_ACTIVITY_PINS=all \
+	    STAGE_OUT=$(CORNER_POWER_OUT)/$$corner.txt RESULTS_DIR=$(CORNER_POWER_OUT) REPORTS_DIR=$(CORNER_POWER_OUT) \
+	    $(call run_layout,scripts/stage_power.tcl,$(CORNER_POWER_OUT)/$$corner.log) > /dev/null \
+	    || { tail -n 20 $(CORNER_POWER_OUT)/$$corner.log; exit 1; }; \
+	  echo "$(CORNER_POWER_LEVEL) $$corner: $$(sed -n 3p $(CORNER_POWER_OUT)/$$corner.txt)"; \
+	done
+
+# the base's spares, all unused
+.PHONY: lp-spares
+lp-spares:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_usage.py $(LP_NETLIST) 0 | tee $(CHECKS_DIR)/lp_spares.txt
+	grep -q ' of 480 in 40 kits' $(CHECKS_DIR)/lp_spares.txt
+
+# the clk root buffer within 10 um of its port; the case holds the final revision's root, 35.3 um away
+.PHONY: lp-root lp-root-bad
+lp-root:
+	python3 scripts/root_distance.py $(LP_DEF) clk 10
+
+lp-root-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/root_distance.py tests/cases/root_far.def clk 10 > $(CHECKS_DIR)/root_far.txt 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/root_far.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL clk root clkbuf_0_clk .* 35.3 um from its pin' $(CHECKS_DIR)/root_far.txt; then \
+	    echo "root far from its port rejected"; \
+	  else \
+	    echo "root far from its port not rejected (exit $$status)"; exit 1; \
+	  fi
