@@ -1,7 +1,7 @@
 Maladin-DPD hand-off
 ====================
 
-Five levels of the block are delivered, four of them on one outline. The base
+Six levels of the block are delivered, five of them on one outline. The base
 revision ``dpd`` ships first. The metal revision ``dpd_metal1`` is the
 base with a fix to ``STATUS.CAUSE`` made in metal with the spare cells,
 and the ``ID`` revision 0x11. The final revision ``dpd_final`` takes the
@@ -10,11 +10,15 @@ before it in the same slot of the PHY's top, on the same pins, macros and
 power grid. The speed grade ``dpd_fast`` has the metal revision's
 function with ``clk`` at 800 ps (1.25 GHz), laid out anew for the same
 slot, and the compact derivative ``dpd_compact`` has that function on a
-smaller outline for a smaller slot. All five are hardened flat. The first
-three are signed off against signoff/dpd.limits.toml, the grade against
-the same limits with ``clk`` at 800 ps (signoff/dpd_fast.limits.toml),
-and the derivative against them with the compact slot's outline
-(signoff/dpd_compact.limits.toml).
+smaller outline for a smaller slot. The low-power revision ``dpd_lp`` has
+the final revision's function with its memories' clocks gated and a
+clock tree of its own, for the final revision's slot. All six are
+hardened flat. The first three are signed off against
+signoff/dpd.limits.toml, the grade against the same limits with ``clk``
+at 800 ps (signoff/dpd_fast.limits.toml), the derivative against them
+with the compact slot's outline (signoff/dpd_compact.limits.toml), and
+the low-power revision against them with a power goal
+(signoff/dpd_lp.limits.toml).
 
 Deliverables
 ------------
@@ -23,9 +27,11 @@ Deliverables
 ``make metal1-views`` those of the metal revision in
 ``build/views/dpd_metal1``, and ``make final-views`` those of the final
 revision in ``build/views/dpd_final``, and ``make fast-views`` those of
-the speed grade in ``build/views/dpd_fast``, and ``make compact-views``
-those of the compact derivative in ``build/views/dpd_compact``. ``make
-signoff`` builds each set after the sign-off of its level.
+the speed grade in ``build/views/dpd_fast``, ``make compact-views``
+those of the compact derivative in ``build/views/dpd_compact``, and
+``make lp-views`` those of the low-power revision in
+``build/views/dpd_lp``. ``make signoff`` builds each set after the
+sign-off of its level.
 
 .. list-table::
    :header-rows: 1
@@ -78,12 +84,12 @@ project's Liberty check (``check-liberty``) times a sample of ports on
 every interface at SS and FF, in the flat netlist with its SPEF and in a
 wrapper around the model, and fails beyond 5 ps.
 
-The four levels of release 1.3 were built and signed off by run clean11
-from a clean checkout of commit fa00a1e, which wrote the record, and run
-clean12 repeated it with ``--release`` on commit adbf422, release 1.3
-(runs/signoff-release.rst). The base's, the metal revision's and the final
-revision's layouts and views are those of release 1.2, byte for byte. The
-speed grade and its views are new.
+The six levels of release 1.5 were built and signed off by run clean15
+from a clean checkout of commit 184364e, which wrote the record, and run
+clean16 repeats it with ``--release`` on the release commit
+(runs/signoff-release.rst). The first five levels' layouts and views are
+those of release 1.4, byte for byte. The low-power revision and its views
+are new.
 
 Metal revision in place of the base
 -----------------------------------
@@ -192,6 +198,54 @@ nine chains and ports, other flops in another order, and scan shift
 through it passes (``make scan-shift``). Software sees the metal
 revision's behaviour and ``ID`` revision 0x11.
 
+Low-power revision in place of the final revision
+-------------------------------------------------
+
+The low-power revision ``dpd_lp`` has the final revision's function,
+cycle for cycle at every port, on the base's outline, pins, macros and
+supply grid (runs/signoff-lp.rst). Its views are built by ``make
+lp-views`` and kept under ``views/dpd_lp``. The top takes it in the final
+revision's place unchanged and gains:
+
+- The power. At the sustained workload sign-off gives 90.4 mW, with the
+  SRAMs counted twice, against the final revision's 123.8 mW, and 72.7 mW
+  with the specification's SRAM estimates against 73.1 mW (estimates,
+  run clean15). The memories' view power falls from 50.7 to 17.7 mW,
+  since their clocks now run only with their enables; the
+  specification's estimates do not follow the clocks, so the top's
+  budget gains 0.4 mW. The standard cells draw 26.3, 32.7 and 42.7 mW at
+  SS, TT and FF (the final revision's 26.5, 33.1 and 43.1 mW, ``make
+  power-corners``). Per area that is 3.68 W/mm² with the estimates
+  (3.70 for the final revision) and 4.58 W/mm² by sign-off's figure
+  (6.27). Over the whole workload run sign-off gives 62.1 mW against
+  98.4 mW, and 48.1 mW against 48.3 mW with the estimates. The static
+  drop falls to 0.93% on the worst rail.
+- The insertion delays. The ``clk`` root buffer lies 3.1 µm from its port
+  (the final revision's 35.3 µm). At a 20 ps edge the ``clk`` registers
+  lie 305 to 356 ps after the pin at SS, 226 to 261 ps at TT and 177 to
+  212 ps at FF, against the final revision's 310 to 350, 225 to 259 and
+  175 to 208 ps, so the top balances its tree again with these models. The
+  ``pclk`` registers lie 110 to 124, 84 to 93 and 69 to 77 ps after the
+  pin, 32 to 40, 24 to 27 and 20 to 22 ps later than the final
+  revision's, since the ``pclk`` root also moved to its port and the tree
+  now starts there. Sign-off's mean ``clk`` insertion with a ``BUFx2`` on
+  the pin is 331, 242 and 192 ps at SS, TT and FF, against the final
+  revision's 357, 257 and 200 ps.
+- The memories' clocks. Each capture RAM's clock passes a clock gate that
+  follows the RAM's enable, and each table's write clock one that follows
+  its write enable. The gates' test pins take ``scan_en``, so the macros
+  clock every cycle in scan shift as before.
+
+The Liberty views carry timing alone, as every level's do: they hold no
+internal or leakage power tables, so the top takes the block's power from
+the figures here and in runs/signoff-lp.rst rather than from the models.
+The LEF, the pin order file and the constraints equal the final
+revision's byte for byte. The scan-chain file differs, since the chains
+are stitched by the revision's own placement: the same nine chains and
+ports, other flops in another order, and scan shift through it passes
+(``make scan-shift``). Software sees the final revision's behaviour and
+``ID`` revision 0x12.
+
 Integration assumptions
 -----------------------
 
@@ -268,15 +322,16 @@ keep the drop at the crossings within the other 1.5%. Sign-off's power
 (122.5 mW for the base and the metal revision, 123.8 mW for the final
 revision, at the sustained workload) counts the SRAMs twice, the views'
 own SRAM power and the specification's estimates on top, so it and the
-drop taken at it err high. The top's power budget takes 71.7 mW and 73.1
-mW, the power with the specification's SRAM estimates in place of the
-views' own (``make
+drop taken at it err high. The top's power budget takes 71.7 mW, 73.1
+mW and, for the low-power revision, 72.7 mW, the power with the
+specification's SRAM estimates in place of the views' own (``make
 power-estimate``, integration notes, section Supplies).
 
 Pins. The pin order file gives each pin's edge, order and layer as the
-floorplan places it. The four levels have the same pins, checked by
-``final-compare-def``, ``metal1-compare-def``, ``fast-compare-def`` and
-sign-off's ``frozen`` check.
+floorplan places it. The five levels on the base's outline have the same
+pins, checked by ``final-compare-def``, ``metal1-compare-def``,
+``fast-compare-def``, ``lp-compare-def`` and sign-off's ``frozen``
+check.
 
 Spares. Each revision carries 40 kits of spare cells (480 cells), listed
 by region in the integration notes, section Spare cells. The gates are
@@ -311,9 +366,9 @@ together, and err high.
 Rebuilding the views
 --------------------
 
-From a clean checkout, ``make signoff`` rebuilds the five levels, signs
+From a clean checkout, ``make signoff`` rebuilds the six levels, signs
 them off, and builds their views. For one level on an existing layout,
 ``make views``, ``make metal1-views``, ``make final-views``, ``make
-fast-views`` or ``make compact-views``. The ``-views-install`` target of
+fast-views``, ``make compact-views`` or ``make lp-views``. The ``-views-install`` target of
 each copies the LEF, Liberty, pin order and chain file into ``views/``
 for a commit.

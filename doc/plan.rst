@@ -994,24 +994,24 @@ Budget
      - about 0.5 mW of the 1.07 mW of setup buffers (their switched load
        stays on the drivers)
      - placed slack, bar −40 ps at SS before the tree
-     - attempt L1
+     - tree trial t1, attempt L1
    * - tree leaves of eight-fold buffers
      - about 0.9 mW (the final's tree with four-fold leaves in place of its
        eight-fold ones: clock group 6.59 to 5.68 mW)
      - clock slew under 45 ps at the registers, more leaves
-     - attempt L2
+     - tree trials t2 and t3
    * - twelve-fold trunk buffers, 437 balancing pads
      - about 0.3 mW
      - insertion delay, skew
-     - attempt L3
+     - tree trial t4, attempts L2 and L4
    * - hold padding to a 10 ps margin before routing
      - about 0.1 mW of the 0.57 mW of hold buffers
      - hold at FF after the ECO, bar +5 ps
-     - attempt L3
+     - tree trial t4, attempts L1 to L3
    * - cells sized up beyond what their paths need
      - up to 0.3 mW
      - setup at SS
-     - power recovery of the repair on L2's tree
+     - power recovery of the repair on t2's tree
    * - leakage by threshold voltage
      - 0.0 mW: cells leak 0.027 mW
      - none
@@ -1041,12 +1041,14 @@ report, a review or a failing test, given in its commit.
 Status
 ------
 
-Release 1.3, commit adbf422, adds the speed grade ``dpd_fast``, the metal revision's
-function laid out at 800 ps on the base's floorplan
-(runs/signoff-fast.rst). The base revision ``dpd``, the metal revision
-``dpd_metal1`` and the final revision ``dpd_final`` are those of release
-1.2, commit 0634709, rebuilt byte for byte. All four are signed off on the
-frozen 2:1 outline (runs/signoff-release.rst), with power and static drop
-taken at the sustained workload (runs/signoff-power.rst and, for the
-grade, runs/signoff-fast.rst). Release 1.1 was commit a6d1f9a and release
-1.0 commit 9a07b10.
+Release 1.5 adds the low-power revision ``dpd_lp``, the final revision's
+function with gated memory clocks and its own clock tree on the base's
+floorplan (runs/signoff-lp.rst). The other five levels are those of
+release 1.4, commit cf6a412, rebuilt byte for byte: the base revision
+``dpd``, the metal revision ``dpd_metal1`` and the final revision
+``dpd_final`` of release 1.2, the speed grade ``dpd_fast`` of release 1.3
+(runs/signoff-fast.rst) and the compact derivative ``dpd_compact`` of
+release 1.4 (runs/signoff-compact.rst). Power and static drop are taken
+at the sustained workload (runs/signoff-power.rst). Release 1.3 was
+commit adbf422, release 1.2 commit 0634709, release 1.1 commit a6d1f9a and
+release 1.0 commit 9a07b10.

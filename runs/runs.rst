@@ -7,7 +7,8 @@ the uncertainty in, and ideal clocks until the clock tree is built. Hold
 is at FF. Area is the placed standard-cell area without taps. The record
 of each deciding run is in the file named in the last column.
 
-runs/signoff.csv holds the main figures of the five levels from run clean13. The sign-off
+runs/signoff.csv holds the main figures of the five levels from run clean13 and of ``dpd_lp`` from
+run clean15. The sign-off
 command writes it in ``make signoff SIGNOFF_FLAGS=--record`` and checks
 every later whole run against it within 2%.
 
@@ -493,4 +494,79 @@ every later whole run against it within 2%.
      - 0 short
      - 0 router markers, sign-off drc pass
      - 49,529, metal1 49,529, final 51,989, fast 47,961, compact 49,487
+     - signoff-release.rst
+   * - t1 to t5
+     - 9a3b54d, dev build
+     - 4
+     - tree trials on the final revision's netlist, from detailed
+       placement to the tree (runs/signoff-lp.rst, section Tree trials)
+     - −31.1 to +17.5 (tree stage)
+     - −
+     - −5.1 to +6.7 (FF)
+     - not run
+     - not run
+     - −
+     - signoff-lp.rst
+   * - L1
+     - 037cc70, dev build
+     - 4
+     - the low-power revision to GDS and sign-off: SIGNOFF FAIL on the
+       record alone; clock skew 45.0 ps at SS over the project's bound
+     - +51.1 (sign-off)
+     - 0
+     - +7.4 (FF)
+     - 26 edges over, 0 short
+     - 0 router markers, sign-off drc pass
+     - 51,950
+     - signoff-lp.rst
+   * - L2
+     - 037cc70, dev build
+     - 4
+     - L1 with hold margin 10 ps and branch tolerance 5 ps, to GDS
+     - +36.4
+     - 0
+     - +9.9 (FF)
+     - 21 edges over, 0 short
+     - 0 router markers
+     - 52,449
+     - signoff-lp.rst
+   * - L3
+     - 037cc70, dev build
+     - 4
+     - L1 with hold margin 3 ps, to GDS
+     - +38.1
+     - 0
+     - +9.0 (FF)
+     - 27 edges over, 0 short
+     - 0 router markers
+     - 51,861
+     - signoff-lp.rst
+   * - L4
+     - 037cc70, dev build
+     - 4
+     - L1 with the ECO stage that pads the earliest branches; views
+       committed
+     - +40.7
+     - 0
+     - +8.9 (FF)
+     - 26 edges over, 0 short
+     - 0 router markers
+     - 52,076
+     - signoff-lp.rst
+   * - clean15
+     - 184364e
+     - 4
+     - make signoff --record from a clean checkout, six levels, at most
+       four sign-offs at a time: SIGNOFF PASS for all six; record written,
+       released layouts unchanged, the low-power revision's layout byte
+       for byte L4's
+     - +34.7, metal1 +34.7, final +25.3, fast +10.3, compact +34.9, lp
+       +51.1
+     - 0
+     - +7.9, metal1 +7.9, final +8.6, fast +8.2, compact +6.8, lp +7.5
+       (FF)
+     - 0 short
+     - 0 router markers, sign-off drc pass
+     - 49,529, metal1 49,529, final 51,989, fast 47,961, compact 49,487,
+       lp 52,076
      - signoff-release.rst

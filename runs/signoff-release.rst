@@ -1,6 +1,38 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Run clean15 was ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8
+SIGNOFF_THREADS=4`` on a clean checkout of commit 184364e, in 109
+minutes, with at most four sign-offs at a time. After the base's build
+the six levels were built, signed off and checked side by side, the
+low-power revision on the base's floorplan (runs/signoff-lp.rst). The DEF
+and database of each released level equalled release 1.4's digests
+(``make check-released``, the compact derivative's added), and the
+low-power revision's layout was byte for byte that of the development
+layout L4 (final DEF sha afe53f1e...). The record was written with a row
+set for ``dpd_lp``, and the rows of the other levels came out unchanged.
+
+::
+
+    PASS released layouts, byte for byte release 1.4's
+    PASS dpd signoff: SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS dpd_metal1 signoff: SIGNOFF PASS dpd_metal1: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_fast signoff: SIGNOFF PASS dpd_fast: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_compact signoff: SIGNOFF PASS dpd_compact: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_lp signoff: SIGNOFF PASS dpd_lp: 30 passed; not applicable: antenna, levels, faults, record
+
+Every own check of the six levels passed: 14 for the base, 15 for the
+metal revision, 11 for the final revision, 12 for the grade, 16 for the
+derivative and 15 for the low-power revision. The low-power revision's
+root distance, spare count and power breakdown, added to its own checks
+after this run's commit, were run on this run's layout and passed
+(``make lp-root``, ``lp-root-bad``, ``lp-spares``, ``power-breakdown``).
+The figures of the README for ``dpd_lp`` come from this run.
+
 Release 1.4
 -----------
 

@@ -76,6 +76,26 @@ dpd_final,setup_slack_ns,0.025324
 dpd_final,synth_cells,43658
 dpd_final,timed_endpoints,37484
 dpd_final,wire_length_um,429487
+dpd_lp,bench_latency_cycles,10
+dpd_lp,bench_passthrough_cycles,2
+dpd_lp,bench_sample_rate_msps,1125
+dpd_lp,bench_workload_from_ns,129982
+dpd_lp,bench_workload_to_ns,132022
+dpd_lp,cell_area_um2,8251.62
+dpd_lp,cell_utilisation_pct,55.9488
+dpd_lp,core_area_um2,18681.1
+dpd_lp,die_area_um2,19744.8
+dpd_lp,die_aspect,2
+dpd_lp,excepted_endpoints,352
+dpd_lp,exceptions,18
+dpd_lp,hold_slack_ns,0.0075
+dpd_lp,max_delays_ns,0.8888
+dpd_lp,period_ns,0.8888
+dpd_lp,power_mw,90.3928
+dpd_lp,setup_slack_ns,0.051058
+dpd_lp,synth_cells,43620
+dpd_lp,timed_endpoints,37508
+dpd_lp,wire_length_um,433777
 dpd_metal1,bench_latency_cycles,10
 dpd_metal1,bench_passthrough_cycles,2
 dpd_metal1,bench_sample_rate_msps,1125
