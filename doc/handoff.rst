@@ -86,7 +86,7 @@ wrapper around the model, and fails beyond 5 ps.
 
 The six levels of release 1.5 were built and signed off by run clean15
 from a clean checkout of commit 184364e, which wrote the record, and run
-clean16 repeats it with ``--release`` on the release commit
+clean16 repeated it with ``--release`` on commit b76b8aa, release 1.5
 (runs/signoff-release.rst). The first five levels' layouts and views are
 those of release 1.4, byte for byte. The low-power revision and its views
 are new.

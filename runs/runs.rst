@@ -570,3 +570,18 @@ every later whole run against it within 2%.
      - 49,529, metal1 49,529, final 51,989, fast 47,961, compact 49,487,
        lp 52,076
      - signoff-release.rst
+   * - clean16
+     - b76b8aa, release 1.5
+     - 4
+     - make signoff --release from a clean checkout, six levels SIGNOFF
+       PASS, record checked, layouts byte for byte clean15's
+     - +34.7, metal1 +34.7, final +25.3, fast +10.3, compact +34.9, lp
+       +51.1
+     - 0
+     - +7.9, metal1 +7.9, final +8.6, fast +8.2, compact +6.8, lp +7.5
+       (FF)
+     - 0 short
+     - 0 router markers, sign-off drc pass
+     - 49,529, metal1 49,529, final 51,989, fast 47,961, compact 49,487,
+       lp 52,076
+     - signoff-release.rst

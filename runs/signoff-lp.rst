@@ -41,9 +41,10 @@ outside the four files that the patch names, so the rest of the block is
 the same text. The locked testbench passes unchanged, and coverage and
 mutants meet the base's bars in sign-off.
 
-The synthesized netlist differs from the final revision's by the 12 new
-clock gates and by the mapping of logic around them: 43,620 cells against
-43,658, with the same 8,950 registers.
+The synthesized netlist holds the 12 new clock gates (92 against 80) and
+the same 8,950 registers. Synthesis maps the logic anew, so the other
+cells differ in kind and count across the block: 43,620 cells against the
+final revision's 43,658.
 
 Tree trials
 -----------

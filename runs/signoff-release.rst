@@ -33,6 +33,29 @@ after this run's commit, were run on this run's layout and passed
 (``make lp-root``, ``lp-root-bad``, ``lp-spares``, ``power-breakdown``).
 The figures of the README for ``dpd_lp`` come from this run.
 
+Run clean16 was ``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8
+SIGNOFF_THREADS=4`` on a clean checkout of commit b76b8aa, release 1.5,
+in 94 minutes, with at most four sign-offs at a time. Sign-off applied
+the release bars and compared every main figure with the record of runs
+clean13, clean13b and clean15. The six layouts were byte for byte those of
+clean15 (the low-power revision's DEF sha afe53f1e...), and the five
+released ones equalled release 1.4's digests.
+
+::
+
+    PASS released layouts, byte for byte release 1.4's
+    PASS dpd signoff: SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS dpd_metal1 signoff: SIGNOFF PASS dpd_metal1: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_fast signoff: SIGNOFF PASS dpd_fast: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_compact signoff: SIGNOFF PASS dpd_compact: 31 passed; not applicable: antenna, levels, faults
+    PASS dpd_lp signoff: SIGNOFF PASS dpd_lp: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of the six levels passed again: 14, 15, 11, 12, 16 and
+19, the low-power revision's root distance, spare count and power
+breakdown now among them. CI on a clean clone of b76b8aa passed 62 of 62
+steps in 27 minutes beside this run.
+
 Release 1.4
 -----------
 
