@@ -54,7 +54,8 @@ released ones equalled release 1.4's digests.
 Every own check of the six levels passed again: 14, 15, 11, 12, 16 and
 19, the low-power revision's root distance, spare count and power
 breakdown now among them. CI on a clean clone of b76b8aa passed 62 of 62
-steps in 27 minutes beside this run.
+steps in 27 minutes beside this run, and on a clean clone of e43bc09,
+alone on the machine, in 23 minutes.
 
 Release 1.4
 -----------
