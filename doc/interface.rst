@@ -649,3 +649,153 @@ offsets 0x050 to 0x0FC stay unmapped.
 In the reset table, ``rst_n`` sets every register to its reset value, so
 ``WHITEN_COEF0`` reads 0x100 after it and not 0. All-zero taps stop the
 coefficient loop (Maladin-DPD block plan, section Whitening filter).
+
+Parity derivative
+-----------------
+
+The parity derivative ``dpd_parity`` has the function of the low-power
+revision, which is the final revision's, and adds odd parity to every word
+of its memories. Parity is made on every write, from the data actually
+written, and checked on every read. The check runs beside the data path:
+read data are used as before, so latency, throughput, the DAC codes and
+the timing of every port are those of the final revision, and software of
+the final revision runs unchanged as long as no error is found. The
+register map differs from the final revision's in the rows below, which
+replace the ``ID`` row and map two offsets that the final revision leaves
+unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 4450_130M
+     - [31:16] 0x4450, [15:8] revision 0x13, [7:0] ``MEMORY_DEPTH``
+   * - 0x058
+     - ``PARITY_CTRL``
+     - RW
+     - 0
+     - [0] ``IRQ_EN``, interrupt on a parity error; [4] ``INJECT_CODE``,
+       [5] ``INJECT_RES`` and [6] ``INJECT_TABLE``, invert the parity
+       written to code capture words, residue capture words and table
+       entries
+   * - 0x05C
+     - ``PARITY_STATUS``
+     - RW1C
+     - 0
+     - [3:0] ``CODE``, [7:4] ``RES`` and [11:8] ``TABLE``, one bit a pair:
+       a code capture word, a residue capture word or a table entry of
+       that pair was read with bad parity
+
+Both registers can be written in every state, and their other bits read 0.
+Writes take each byte whose strobe is high. A ``PARITY_STATUS`` bit is
+cleared by writing 1 to it, and an error found in the cycle of the
+clearing write leaves it set. The offsets 0x040 to 0x04C stay the
+whitening taps, and 0x050, 0x054 and 0x060 to 0x0FC stay unmapped.
+
+``irq`` is high while any ``IRQ_STATUS`` bit is set together with its
+enable, or while ``IRQ_EN`` is set and any ``PARITY_STATUS`` bit is set.
+The parity term is formed in the clk domain and reaches ``irq`` through a
+synchronizer, so it rises and falls about three ``pclk`` cycles after the
+status changes.
+
+Abort cause 6 is a parity error. It has the lowest priority when causes
+meet in one cycle.
+
+Word layouts
+~~~~~~~~~~~~
+
+Each capture word is 34 bits wide. Bits [31:0] hold the word as before,
+bit 32 the parity of bits [15:0] and bit 33 the parity of bits [31:16].
+Parity is odd, so the XOR of the 16 data bits and their parity bit is 1
+in a good word.
+
+Each table has a parity memory of 32 words of 46 bits beside it. The
+parity bit of correction k (0 to 3) of entry e is bit 4·e[1:0] + k of
+parity word e[6:2], and bits [45:16] are unused. It is read with the
+entry, in the same cycle, and written with it. A write of one 16-bit field
+writes that field's parity bit alone, so the parity of the other fields of
+the entry and of the other entries in the same parity word stays as it
+was.
+
+Checks
+------
+
+A check counts as the table below gives. A check that counts sets the
+status bit of its class and pair. Read data are returned and used as
+stored, whatever their parity, and an APB read of a word with bad parity
+ends with ``apb_pslverr`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - counts
+     - effect besides the status bit
+   * - the lane's table read, in every valid sample
+     - while the pair's ``GLITCH_EN`` bit is set, over all four fields
+     - none
+   * - the engine's capture reads, in CORRELATE and UPDATE
+     - always
+     - the round aborts with cause 6
+   * - the engine's table read in UPDATE, its own or a lane read of the
+       same address that it takes
+     - while the pair's ``GLITCH_EN`` bit is set, over all four fields
+     - the round aborts with cause 6, and the entry is not written back
+   * - a ``CAP_DATA`` read
+     - always
+     - none; ``CAP_ADDR`` gives the pair and the class
+   * - a ``TBL_DATA`` read, its own or a lane read that it takes
+     - always, over the addressed field alone
+     - none
+
+``GLITCH_EN`` is taken as it stands when the check ends, two cycles after
+the read. An entry that the engine takes from its own recent writes is
+not read and is not checked. Table contents are unknown until software
+writes them, and UPDATE runs every pair, so the tables of disabled pairs
+go through UPDATE unchecked and their entries are written back with good
+parity. A capture word that has not been written since power-up can read
+with bad parity. A round reads only the words that its own CAPTURE wrote.
+
+The engine writes back no table entry computed from a word with bad
+parity, whether the bad word is the entry itself or a capture word that
+the update uses. Entries written earlier in the round stay written. An
+error found after the engine's last read of a round still stops the
+round's COMMIT, since UPDATE ends only once the checks of its last reads
+have ended. A parity abort ends the round as every abort does, so the
+active coefficients are copied back into the shadow set, ``CAUSE`` reads
+6, ``ABORTED`` is raised and ``LOOP`` is cleared. A ``CMD.COMMIT`` written
+after it therefore leaves the active coefficients as they were.
+
+Injection
+~~~~~~~~~
+
+Each write takes the injection bit of its class as it stands in the cycle
+of the write. With the bit set, every parity bit that the write writes is
+inverted, and the data are written as given. The bits act on capture
+writes in CAPTURE, on the engine's table writes in UPDATE and on
+``CAP_DATA`` and ``TBL_DATA`` writes. An injection bit changed during a
+round acts from the next write of its class, so only the words written
+after the change read with bad parity. A test of the checkers sets an
+injection bit, writes words through ``CAP_DATA`` or ``TBL_DATA``, clears
+the bit and reads the words back: each read must set its status bit and
+no other, and ``irq`` must follow ``IRQ_EN``.
+
+Resets
+~~~~~~
+
+``rst_n`` clears ``PARITY_CTRL``, ``PARITY_STATUS`` and every check in
+progress, so an error found by a read in the cycles before ``rst_n`` is
+lost, and ``irq`` falls. ``presetn`` alone leaves both registers and the
+checks as they are. A check of a read that was made before ``presetn``
+still sets its bit, and ``irq``, a ``pclk`` register, is low while the
+pclk side is in reset and rises again after its lag while a status bit
+and ``IRQ_EN`` are still set. The memories are not reset, and their
+parity bits keep the words readable with the parity they were written
+with.
