@@ -10,7 +10,7 @@ foreach vt $::env(SYNTH_VT) {
 }
 
 # the macros' views are in ns and pF, so they come after the cells
-foreach macro {fakeram7_256x32 fakeregfile_128x64} {
+foreach macro $::env(SYNTH_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 
