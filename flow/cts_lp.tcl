@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [is_clock_gate [[$driver getInst] getMaster]]} {
       set gate [$driver getInst]
+      if {[dict exists $memory_gates $gate]} {
+        continue
+      }
       set gate_clock [$gate findITerm CLK]
       dict set memory_gates $gate [list $inst [[$gate_clock getNet] getName]]
       $gate_clock disconnect
@@ -233,6 +236,11 @@ foreach clock [all_clocks] {
   balance_clock $clock $record global_routing clock_pad
 }
 close $record
+
+# chains reordered by leaf where the level asks for it
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source [file dirname [info script]]/restitch.tcl
+}
 
 adopt_new_cells
 detailed_placement

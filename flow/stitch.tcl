@@ -150,17 +150,23 @@ proc open_spot {x y} {
 }
 
 # spots on a lattice over a box, clear of macros and the filter's band, taken evenly in order
+# A finer lattice is taken only where macros leave too few spots on the first one.
 proc spare_spots {box count columns} {
   lassign $box x0 y0 x1 y1
-  set rows [expr {2 * $count}]
-  set spots {}
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}]
-      set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
-      if {[open_spot $x $y]} {
-        lappend spots [list $x $y]
+  for {set factor 2} {$factor <= 4} {incr factor} {
+    set rows [expr {$factor * $count}]
+    set spots {}
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}]
+        set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
+        if {[open_spot $x $y]} {
+          lappend spots [list $x $y]
+        }
       }
+    }
+    if {[llength $spots] >= $count} {
+      break
     }
   }
   if {[llength $spots] < $count} {

@@ -81,6 +81,13 @@ if {abs($aspect - $setting(DIE_ASPECT_RATIO)) > 0.01 * $setting(DIE_ASPECT_RATIO
 }
 
 # macros: orientation, flush edge, halo
+# A level with a parity file beside each table has four macros a pair, the parity file at the south edge too.
+set south_macros [list $setting(TABLE_MACRO)]
+set pair_macros 3
+if {[info exists setting(PARITY_MACRO)]} {
+  lappend south_macros $setting(PARITY_MACRO)
+  set pair_macros 4
+}
 set macros {}
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -96,7 +103,7 @@ foreach inst [$block getInsts] {
     fail "macro $name is $orient, not R0 or MY"
   }
   set master [[$inst getMaster] getName]
-  set edge [expr {$master eq $setting(TABLE_MACRO) ? "south" : "north"}]
+  set edge [expr {$master in $south_macros ? "south" : "north"}]
   if {$edge eq "north" && abs($y1 - $core_uy) > 0.001 || $edge eq "south" && abs($y0 - $core_ly) > 0.001} {
     fail "macro $name is not flush with the $edge core edge"
   }
@@ -106,7 +113,7 @@ foreach inst [$block getInsts] {
   set pin_side($inst) [expr {$orient eq "MY" ? "east" : "west"}]
   set keep_box($inst) $keepout
 }
-set macro_count [expr {3 * $setting(PAIR_COUNT)}]
+set macro_count [expr {$pair_macros * $setting(PAIR_COUNT)}]
 if {[llength $macros] != $macro_count} {
   fail "[llength $macros] macros, not $macro_count"
 }
@@ -481,7 +488,9 @@ if {$wrong} {
 }
 
 # pass-through pins in the channel, centred on the fence, in bit order
-set channel_lx [expr {($fence_lx + $fence_ux - $setting(CHANNEL_WIDTH)) / 2.0}]
+# A level whose fence stands east of the base's gives the shift, and the channel stays centred on the base's.
+set fence_shift [expr {[info exists setting(FENCE_SHIFT)] ? $setting(FENCE_SHIFT) : 0.0}]
+set channel_lx [expr {($fence_lx + $fence_ux - $setting(CHANNEL_WIDTH)) / 2.0 - $fence_shift}]
 set channel_ux [expr {$channel_lx + $setting(CHANNEL_WIDTH)}]
 set order_faults 0
 foreach bus {rx_in rx_out} {
