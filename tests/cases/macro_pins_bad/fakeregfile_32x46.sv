@@ -1,0 +1,29 @@
+module fakeregfile_32x46 (
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [4:0]  raddr_in,
+    output logic [45:0] rdata_out,
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [4:0]  waddr_in,
+    input  logic [45:0] wdata_in,
+    input  logic [45:0] wrmask_in
+);
+
+    logic [45:0] memory [32];
+
+    // both ports use nonblocking updates, so a read and a write of one
+    // address at the same edge return the old entry
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= memory[raddr_in];
+        end
+    end
+
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wrmask_in) | (wdata_in & wrmask_in);
+        end
+    end
+
+endmodule
