@@ -1026,6 +1026,171 @@ bar needs, so that bar may stay out of reach without changes to the
 datapath, which the function does not allow. The locked goal of 121.2 mW
 is met by the memory clocks alone.
 
+Parity derivative
+-----------------
+
+The parity derivative ``dpd_parity`` has the low-power revision's function
+and adds odd parity to every memory word, for products that must detect
+memory errors. It is laid out on the base's outline, pins, pin order and
+M7 supply, so the top takes it in the base's slot. Its register, word and
+error rules are those of the interface specification (Maladin-DPD
+interface, section Parity derivative). The RTL change is a patch of its
+own, applied after those of the final and low-power revisions.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size
+     - count
+     - use
+     - orientation
+   * - ``fakeram7_256x34``
+     - 8.93 × 42.0 µm
+     - 8
+     - capture, two a pair; bits 33 and 32 hold the parity of the halves
+     - code macro R0 with its pins west, residue macro MY with its pins
+       east, back to back at the north edge
+   * - ``fakeregfile_128x64``
+     - 8.36 × 33.6 µm
+     - 4
+     - glitch table, as before
+     - MY, pins east, at the south-west corner of its column
+   * - ``fakeregfile_32x46``
+     - 6.08 × 16.8 µm
+     - 4
+     - table parity, one a pair, 16 of its 46 bits used
+     - R0, pins west, at the south-east corner of its column
+
+Every macro keeps its M4 pins horizontal, since R0 and MY only mirror
+east and west. The capture pair grows from 16.89 to 17.95 µm between its
+outer edges (the residue macro stands 9.018 µm, a whole number of sites,
+east of the code macro) and the parity files add four keep-outs of 8.08 ×
+18.8 µm, lane 3's 10.08 µm wide since its east halo lies inside the column.
+A parity file stands flush with its column's east edge, so its east halo
+falls in the next column's table halo. The keep-outs grow from 5,427.6 to
+6,196.9 µm².
+
+Floorplan
+~~~~~~~~~
+
+The pins are the base's, copied from the base's floorplan, and the M7
+straps are the base's as the grid script and outline are. The lanes need
+the room of the new keep-outs, and the lane columns can only grow east,
+because the tables and the DAC pins between them are fixed to within a few
+µm. The pass-through fence therefore moves 3.24 µm east of the base's,
+still under its pins' 8.64 µm stretch (its west edge at 139.97 µm, the
+pins from 134.3 to 142.9 µm), and the columns share the area west of it so
+that each gets free area in proportion to its pair's cells. Lane 3's pair
+then has 7.25 µm of rows west of it, where its pin room needs 7 µm, so the
+shift cannot grow much further while the residue pins stay east of the
+pair. The rx nets reach the fence with a jog of about 3 µm.
+
+The trial synthesis (44,363 cells against the low-power revision's
+43,632, 9,026 registers, 94 clock gates) gives the regions below. The
+low-power revision's routed densities came out 1.22 times its
+synthesized densities in the lanes and 1.17 times in the east strip, from
+scan flops, the tree, hold buffers, port buffers and spares, and the
+estimates take the same growth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width
+     - cells at synthesis, low-power revision
+     - cells at synthesis, derivative
+     - synthesized density
+     - routed density, estimated
+   * - lane 0
+     - 33.97 µm
+     - 973.8 µm²
+     - 1,000.5 µm²
+     - 57.4%
+     - about 70%
+   * - lanes 1, 2, 3
+     - 34.70, 34.72, 35.49 µm
+     - 973.6, 973.9, 986.7 µm²
+     - 999.3, 1,000.4, 1,020.8 µm²
+     - 57.4%
+     - about 70%
+   * - pass-through fence
+     - 3.78 µm
+     - 100.3 µm²
+     - 100.3 µm²
+     - 
+     - about 53%, as the low-power revision's
+   * - east strip
+     - 53.89 µm
+     - 2,852.0 µm²
+     - 2,888.6 µm²
+     - 56.4%
+     - about 66%
+
+All regions stay below the 75% bar with about 5 points to spare, the
+margin at which the compact derivative closed. The lanes grow by 26 to
+34 µm² of parity trees and checkers each, the east strip by 37 µm² of
+registers and engine checks. The spare kits keep the base's count and
+spread, seven a lane column, eight in the east strip and two on each side
+of the fence; a column's lattice of kit places is made finer only where
+the parity file leaves too few open places on the base's.
+
+Table-to-DAC path
+~~~~~~~~~~~~~~~~~
+
+Each table's read data leave its east pins for the correction sum and the
+DAC port registers, which stand in the open rows between the table's pins
+and the parity file's. The DAC pins of each pair lie 0.6 to 2.5 µm east of
+the table's east edge and end 6.6 to 8.2 µm west of the parity file, so
+the parity file covers none of them and the path keeps the low-power
+revision's shape. The parity file's read data go west to the 17-input XOR
+of each correction, registered beside its pins, and each table read bit
+gains one load, its check's XOR input, beside the DAC adder. The read
+address reaches the parity file from the same registers as the table's.
+
+Power budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - low-power revision
+     - derivative, budget
+   * - capture macros, timing views
+     - 4.2 mW
+     - about 4.4 mW, two more bits a word
+   * - tables, timing views
+     - 13.4 mW
+     - 13.4 mW
+   * - parity files, timing views
+     - 
+     - about 12 mW, their read clocks at full rate with the tables' (about
+       3 mW each); their write clocks are gated by the tables' write enables
+   * - macro estimates that sign-off adds
+     - 40.0 mW
+     - 56.0 mW (3 mW a capture macro, 4 mW a table and a parity file)
+   * - clock tree and gates
+     - 6.2 mW
+     - about 6.3 mW, four more macro clock pins and the checkers' flops
+   * - logic, flops and buffers
+     - 26.5 mW
+     - about 27.3 mW, the parity trees of every write and the checkers of
+       every read, which toggle with the lanes' table reads at full rate
+   * - sign-off's figure
+     - 90.4 mW
+     - about 119 mW
+   * - with the specification's SRAM estimates (``make power-estimate``)
+     - 72.7 mW
+     - about 90 mW
+
+The derivative has no power goal of its own. Sign-off's figure counts the
+SRAMs twice, by their views and by the estimates, and the figure with the
+estimates alone is the one to compare with the specification.
+
 RTL freeze
 ----------
 
