@@ -23,7 +23,8 @@ BENCH_PERIOD ?= 0.8888
 BENCH_TESTS ?= workload gaps fullrate freeze registers resets fullscale ends vectors
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_CELLS ?= tb/cells/ICGx1_ASAP7_75t_R.sv
-BENCH_RUN = timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(BENCH_DIR)/files.f --top dpd_tb --seed $(BENCH_SEED) \
+BENCH_TOP ?= dpd_tb
+BENCH_RUN = timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
   --threads $(SIM_THREADS) --cache $(BENCH_DIR)/cache
 
 .PHONY: bench bench-random
