@@ -199,7 +199,7 @@ endef
 # beside a CI run, and one was killed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS = dpd dpd_metal1 dpd_final dpd_fast dpd_compact dpd_lp
+SIGNOFF_LEVELS = dpd dpd_metal1 dpd_final dpd_fast dpd_compact dpd_lp dpd_parity
 LEVEL_BUILD_dpd = $(SIGNOFF_BUILD)
 LEVEL_CHECKS_dpd = $(OWN_CHECKS)
 LEVEL_BUILD_dpd_metal1 = $(METAL1_SIGNOFF_BUILD)
@@ -212,6 +212,8 @@ LEVEL_BUILD_dpd_compact = $(COMPACT_BUILD)
 LEVEL_CHECKS_dpd_compact = $(COMPACT_OWN_CHECKS)
 LEVEL_BUILD_dpd_lp = $(LP_BUILD)
 LEVEL_CHECKS_dpd_lp = $(LP_OWN_CHECKS)
+LEVEL_BUILD_dpd_parity = $(PARITY_BUILD)
+LEVEL_CHECKS_dpd_parity = $(PARITY_OWN_CHECKS)
 
 .PHONY: signoff signoff-base-build $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(addprefix signoff-out-,$(SIGNOFF_LEVELS))
 signoff:
@@ -222,7 +224,7 @@ signoff:
 	    $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-out-,$(SIGNOFF_LEVELS)); \
 	    echo "=== released layouts" > $(SIGNOFF_LOGS)/released.out; \
 	    if $(MAKE) --no-print-directory check-released check-released-bad >> $(SIGNOFF_LOGS)/released.out 2>&1; then \
-	      echo "PASS released layouts, byte for byte release 1.4's" >> $(SIGNOFF_LOGS)/summary_build.txt; \
+	      echo "PASS released layouts, byte for byte release 1.5's" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    else \
 	      echo "FAIL released layouts, see $(SIGNOFF_LOGS)/released.out" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    fi; \
@@ -265,6 +267,7 @@ include flow/views.mk
 include eco/eco.mk
 include eco/metal1.mk
 include eco/lp.mk
+include eco/parity.mk
 include flow/final.mk
 include flow/metal1.mk
 include flow/fast.mk
@@ -273,3 +276,6 @@ include scripts/cells.mk
 include scripts/derivative.mk
 include scripts/breakdown.mk
 include flow/lp.mk
+include scripts/macro_pins.mk
+include flow/parity.mk
+include eco/parity_proof.mk

@@ -61,3 +61,116 @@ PARITY_CHECK_DEF ?= $(PARITY_DEF)
 .PHONY: parity-floorplan-check
 parity-floorplan-check: $(PARITY_CHECK_CONFIG)
 	CHECK_DEF=$(PARITY_CHECK_DEF) CHECK_CONFIG=$(PARITY_CHECK_CONFIG) $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl
+
+# hold buffers on scan links, fewer than in the low-power revision's routed layout
+.PHONY: parity-scan-hold scan-hold-bad
+parity-scan-hold:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(LP_NETLIST) || { echo "no routed netlist $(LP_NETLIST) of the low-power revision"; exit 1; }
+	python3 scripts/scan_hold.py $(LP_NETLIST) | tee $(CHECKS_DIR)/lp_scan_hold.txt
+	@linked=$$(sed -n 's/^hold buffers [0-9]*, on scan links \([0-9]*\) .*/\1/p' $(CHECKS_DIR)/lp_scan_hold.txt); \
+	  [ -n "$$linked" ] || { echo "no count in $(CHECKS_DIR)/lp_scan_hold.txt"; exit 1; }; \
+	  python3 scripts/scan_hold.py $(PARITY_NETLIST) --max $$((linked - 1)) > $(CHECKS_DIR)/parity_scan_hold.txt 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/parity_scan_hold.txt; exit $$status
+
+# two of the case's three hold buffers drive scan inputs, one through the other
+scan-hold-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/scan_hold.py tests/cases/scan_hold_bad.v --max 1 > $(CHECKS_DIR)/scan_hold_bad.txt 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/scan_hold_bad.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL 2 hold buffers on scan links, over 1' $(CHECKS_DIR)/scan_hold_bad.txt; then \
+	    echo "scan-link hold buffers over the bound rejected"; \
+	  else \
+	    echo "scan-link hold buffers over the bound not rejected (exit $$status)"; exit 1; \
+	  fi
+
+# the parity tests in the simulator, as the testbench runs, from the derivative's tree
+# The design starts from random two-state values: unloaded tables hold some values, which UPDATE writes back
+# with good parity, where four-state contents stay unknown and so does their parity.
+PARITY_TESTS = registers capture table lane abort midround last_read disabled resets
+.PHONY: parity-tests
+parity-tests:
+	@test -d $(PARITY_DIR)/src/rtl || { echo "no derivative sources in $(PARITY_DIR)/src: make parity-sources first"; exit 1; }
+	$(MAKE) --no-print-directory -C $(PARITY_DIR)/src -I $(CURDIR) -f $(CURDIR)/tools/tools.mk \
+	  BENCH_DIR=$(abspath $(PARITY_DIR))/parity_tests BENCH_TOP=dpd_parity_tb BENCH_TESTS='$(PARITY_TESTS)' \
+	  BENCH_SOURCES="$$(cd $(PARITY_DIR)/src && python3 -c 'import json; d = json.load(open("design.json")); \
+	    print(" ".join(d["files"] + [name for name in d["bench"]["files"] if name.startswith("tb/macros/")]))') \
+	    tb/dpd_parity_tb.sv" bench-random
+
+# outline, pins and M7 supply wiring are the base's; the macros are the derivative's own
+.PHONY: parity-compare-def parity-compare-def-bad parity-equivalence
+parity-compare-def:
+	python3 scripts/compare_def.py --new-macros $(FINAL_DEF) $(PARITY_DEF)
+
+# a copy with dac_code[0] one site east must be refused
+parity-compare-def-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@sed 's/^\(.*+ FIXED ( \)11984 150\( ) N ;\)/\112092 150\2/' $(PARITY_DEF) > $(CHECKS_DIR)/parity_pin_moved.def
+	@[ "$$(grep -c '( 12092 150 ) N ;' $(CHECKS_DIR)/parity_pin_moved.def)" -eq 1 ] || { echo "dac_code[0] not found to move"; exit 1; }
+	@python3 scripts/compare_def.py --new-macros $(FINAL_DEF) $(CHECKS_DIR)/parity_pin_moved.def \
+	  > $(CHECKS_DIR)/parity_compare_bad.txt 2>&1; status=$$?; \
+	  grep '^DIFF' $(CHECKS_DIR)/parity_compare_bad.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^DIFF pin dac_code\[0\] placement' $(CHECKS_DIR)/parity_compare_bad.txt; then \
+	    echo "moved pin rejected"; \
+	  else \
+	    echo "moved pin not rejected (exit $$status)"; exit 1; \
+	  fi
+
+parity-equivalence:
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PARITY_NETLIST) EQUIV_DIR=$(PARITY_DIR)/equivalence \
+	  SYNTH_DIR=$(PARITY_DIR)/synth SYNTH_MACROS='$(PARITY_MACROS)' \
+	  SYNTH_FILES="$$(cd $(PARITY_DIR)/src && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+	  | tr ' ' '\n' | sed 's|^|$(PARITY_DIR)/src/|' | tr '\n' ' ')"
+
+# hand-off views
+PARITY_VIEWS = $(MAKE) --no-print-directory PNR_DIR=$(PARITY_PNR_DIR) VIEWS_DIR=build/views/dpd_parity \
+  VIEWS_COMMITTED=views/dpd_parity VIEWS_SIGNOFF=build/signoff/dpd_parity MACRO_NAMES='$(PARITY_MACROS)' \
+  SDC_FILE=$(PARITY_SDC) SHIFT_SDC_FILE=$(PARITY_SHIFT_SDC)
+.PHONY: parity-views parity-views-rebuilt parity-views-install parity-check-liberty
+parity-views:
+	$(PARITY_VIEWS) views
+parity-views-rebuilt:
+	$(PARITY_VIEWS) views-rebuilt
+parity-views-install:
+	$(PARITY_VIEWS) views-install
+parity-check-liberty:
+	$(PARITY_VIEWS) check-liberty
+
+# the base's spares, all unused, and the clk root beside its port
+.PHONY: parity-spares parity-root
+parity-spares:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_usage.py $(PARITY_NETLIST) 0 | tee $(CHECKS_DIR)/parity_spares.txt
+	grep -q ' of 480 in 40 kits' $(CHECKS_DIR)/parity_spares.txt
+
+parity-root:
+	python3 scripts/root_distance.py $(PARITY_DEF) clk 10
+
+# the whole derivative: sources, synthesis and the layout on the base's outline
+PARITY_BUILD = parity-sources parity-design parity-synth parity-layout parity-views-rebuilt
+
+# the tree is held to the low-power revision's mean insertion delay at SS, 331 ps in run clean15, plus 5%
+PARITY_CLOCK_LATENCY_LIMIT = 348
+
+# the checks that read the layout take the derivative's macros
+PARITY_WITH_MACROS = $(MAKE) --no-print-directory MACRO_NAMES='$(PARITY_MACROS)' SDC_FILE=$(PARITY_SDC) \
+  SHIFT_SDC_FILE=$(PARITY_SHIFT_SDC)
+.PHONY: parity-scan-shift parity-xprop parity-vt-share parity-clock-report
+parity-scan-shift:
+	$(PARITY_WITH_MACROS) scan-shift NETLIST=$(PARITY_NETLIST) SCAN_DIR=$(CHECKS_DIR)/parity_scan_shift
+parity-xprop:
+	$(PARITY_WITH_MACROS) xprop NETLIST=$(PARITY_NETLIST) RTL_DESIGN=$(PARITY_DESIGN) XPROP_DIR=$(CHECKS_DIR)/parity_xprop
+parity-vt-share:
+	$(PARITY_WITH_MACROS) vt-share DEF=$(PARITY_DEF) VT_NAME=vt_share_parity
+parity-clock-report:
+	$(PARITY_WITH_MACROS) clock-report CLOCK_DEF=$(PARITY_DEF) REPORTS_DIR=$(PARITY_PNR_DIR)/reports \
+	  CLOCK_LATENCY_LIMIT=$(PARITY_CLOCK_LATENCY_LIMIT)
+
+PARITY_OWN_CHECKS = parity-same-rtl parity-tests prove-parity prove-parity-bad parity-compare-def parity-compare-def-bad \
+  parity-floorplan-check parity-equivalence parity-root parity-spares parity-scan-hold scan-hold-bad macro-pins macro-pins-bad \
+  parity-scan-shift parity-xprop parity-vt-share parity-clock-report \
+  worst-paths:PATHS_RUN=build/signoff/dpd_parity:PATHS_OUT=build/paths/worst_paths_parity.rst \
+  power-estimate:POWER_RUN=build/signoff/dpd_parity:POWER_OUT=build/power/estimate_dpd_parity.rst:POWER_LIMITS=signoff/dpd_parity.limits.toml \
+  drop-maps:DROP_RUN=build/signoff/dpd_parity:DROP_NAME=dpd_parity \
+  power-breakdown:BREAKDOWN_RUN=build/signoff/dpd_parity:BREAKDOWN_NETLIST=$(PARITY_NETLIST):BREAKDOWN_LIMITS=signoff/dpd_parity.limits.toml:BREAKDOWN_OUT=build/breakdown/dpd_parity.rst \
+  parity-views parity-check-liberty

@@ -741,6 +741,9 @@ def main():
     parser.add_argument("--derivative", action="store_true",
                         help="def_b is a layout on another outline: compare pin edges and order, macro lanes and "
                              "M7 supply straps, and exit 1 also on a file that can't be read")
+    parser.add_argument("--new-macros", action="store_true",
+                        help="def_b has macros of its own on def_a's outline: compare the die, pins and M7 supply "
+                             "wiring, and leave out the macros, the rows and the supply wiring below M7")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF file with the sizes of the macros and the row site, for --derivative")
     arguments = parser.parse_args()
@@ -755,6 +758,17 @@ def main():
     if a["units"] != b["units"]:
         print(f"note: A has {a['units']} and B {b['units']} units a micron; lengths are compared in microns")
     differences = compare(a, b)
+    if arguments.new_macros:
+        kept = []
+        for line in differences:
+            wire = re.match(r"supply net \S+: wire only in [AB](?: \(\d+ times\))?: \S+ (\S+) ", line)
+            if line.startswith(("row count", "macro ")) or " connections: " in line:
+                continue
+            if wire and wire.group(1) != "M7":
+                continue
+            kept.append(line)
+        print(f"note: {len(differences) - len(kept)} differences of macros, rows and supply wiring below M7 left out")
+        differences = kept
     for line in differences:
         print(f"DIFF {line}")
     counts = (f"{len(a['pins'])} pins, {len(a['macros'])} {'components' if arguments.cells else 'macros'}, "
