@@ -1,0 +1,165 @@
+include = ["signoff/dpd_parity.limits.toml", "signoff/dpd.sources.toml"]
+name = "dpd_parity"
+design = "build/parity/src/design_parity.json"
+patience = 3
+
+[vars]
+synth_dir = "build/parity/synth"
+pnr_dir = "build/parity/pnr"
+
+[files]
+synth = "$synth_dir/dpd_synth.v"
+def = "$pnr_dir/final.def"
+gds = "$pnr_dir/final.gds"
+
+# the derivative has macros of its own on the base's outline, pins and grid, so the top takes it in the
+# base's slot
+[frozen]
+start = "build/pnr/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the top places the parity derivative in the base's slot, on the same pins"
+
+# the low-power revision's logic with the parity trees and checkers, 44,363 synthesized cells in the
+# trial synthesis
+[[goal]]
+figure = "synth_cells"
+min = 43600
+max = 46900
+
+# placed cells over the core outside the macros, with the parity files' area taken from it
+[[goal]]
+figure = "cell_utilisation_pct"
+value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
+min = 56
+max = 62
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+# power at the sustained window: every pair at full rate while a round correlates through the filter
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
+# the grid is the base's, so the base's feed points hold
+[[rebuilt]]
+committed = "signoff/dpd.sources.toml"
+built = "$pnr_dir/dpd.sources.toml"
+
+# hand-off views, committed under views/dpd_parity
+[[rebuilt]]
+committed = "views/dpd_parity/dpd_top.lef"
+built = "build/views/dpd_parity/dpd_top.lef"
+
+[[rebuilt]]
+committed = "views/dpd_parity/dpd_top_*.lib"
+built = "build/views/dpd_parity/dpd_top_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd_parity/dpd_top_pins.csv"
+built = "build/views/dpd_parity/dpd_top_pins.csv"
+
+[[rebuilt]]
+committed = "views/dpd_parity/dpd_top_scan.txt"
+built = "build/views/dpd_parity/dpd_top_scan.txt"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_parity_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_parity_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+# the parity tests, written from the interface specification's section Parity derivative
+[[extra_bench]]
+top = "dpd_parity_tb"
+files = ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram7_256x34.sv", "tb/macros/fakeregfile_32x46.sv",
+  "tb/dpd_parity_tb.sv"]
+plusargs = ["+test=registers", "+test=capture", "+test=table", "+test=lane", "+test=abort", "+test=midround",
+  "+test=last_read", "+test=disabled", "+test=resets"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by location in the layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+# scan ports in functional mode: the specification budgets them only in
+# scan shift, so these entries follow the func SDC
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[mutants.keep]]
+module = "dpd_regs"
+reason = "tool: the mutant run flattens the design through the slang reader, which writes the shadow bank's write coefficients[10*index +: 10] as an 80-bit select that starts below bit 0; Verilator evaluates such a partly out-of-range select wrongly and loses every write to coefficients 1 and up, with no mutant on (make verilator-case shows it in a small case); the module passes as written, and make regs-faults, 24 faults planted in it as written and run in the simulator, stands in"
+
+[[coverage.exclude]]
+module = "dpd_regs"
+text = ["end else if (table_address_write) begin", "end else if (capture_address_write) begin", "end else if (apb_write) begin"]
+reason = "each gate enable is the OR of its register's branch conditions and reset, so the hold arm is reached only when scan_en opens the gate"
+
+[[coverage.exclude]]
+module = "dpd_seq"
+text = ["default: begin"]
+reason = "state code 7 is never entered: reset gives IDLE and every next state is a listed code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_toggle", "u_regs.abort_toggle", "u_regs.done_toggle", "u_regs.resp_toggle"]
+reason = "request, answer and interrupt event toggles of the APB bridge, each into a two-flop dpd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.parity_irq"]
+reason = "the parity interrupt level, made in the clk domain, into a two-flop dpd_sync in the pclk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset_sync.second_stage", "u_pclk_reset_sync.second_stage"]
+reason = "each domain's synchronized reset is synchronized again into the other domain for the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_wdata", "u_apb.req_strobe", "u_apb.req_address"]
+to = ["u_regs.write", "u_regs.wdata", "u_regs.strobe", "u_regs.address"]
+reason = "held in pclk registers while the request toggle crosses; the clk bank's clock gate follows the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.resp_error", "u_regs.resp_rdata"]
+to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "held in clk registers while the answer toggle crosses; the pclk registers load only once the synchronized toggle has changed"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "the interface ignores the byte offset of the address and the protection bits"
