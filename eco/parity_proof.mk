@@ -11,10 +11,10 @@ PARITY_HAVE_SOURCES = test -d $(PARITY_PROOF_TREE)/rtl \
 # Each broken copy changes exactly one line of the derivative's wrapper. The capture RAM gated with its write
 # misses every read, and the table gated with its read enable misses the writes made while no read is enabled.
 # The other copies drop the inversion of an odd parity bit, write the table's parity bits whatever the write
-# mask, or leave parity bits as they are when inject is set. An inverted parity bit fails both a clean and
-# an injected read, and the solver names either.
+# mask, or leave parity bits as they are when inject is set. An inverted parity bit, or one written whatever
+# the mask, fails both a clean and an injected read, and the solver names either.
 PARITY_BREAK_capture_gate = s/^\( *\.enable *\)(enable),$$/\1(write),/
-PARITY_BREAK_table_gate = s/^\( *\.enable *\)(wr_en),$$/\1(rd_en),/
+PARITY_BREAK_table_gate = /u_write_gate (/,/);/s/^\( *\.enable *\)(wr_en),$$/\1(rd_en),/
 PARITY_BREAK_capture_inverted = s/^\( *assign wparity\[0\] = \)~^/\1^/
 PARITY_BREAK_table_inverted = s/= ~^wr_data\[/= ^wr_data[/
 PARITY_BREAK_table_mask = s/^\( *parity_wmask\[.*\] = \)wr_mask\[16 \* field\];$$/\1wr_en;/
@@ -97,7 +97,7 @@ prove-parity-bad: parity-proof-sources
 	  $(call parity_bad,capture_inverted_bad,parity_capture_ram_error\..*(read_no_error|injected_error),capture parity without its inversion); \
 	  $(call parity_bad,table_equal_bad,parity_table_ram_equal\..*rd_data_equal,table write clock gated with the read enable); \
 	  $(call parity_bad,table_inverted_bad,parity_table_ram_error\..*(read_no_error|injected_error),table parity without its inversion); \
-	  $(call parity_bad,table_mask_bad,parity_table_ram_error\..*read_no_error,table parity written without the write mask); \
+	  $(call parity_bad,table_mask_bad,parity_table_ram_error\..*(read_no_error|injected_error),table parity written without the write mask); \
 	  $(call parity_bad,capture_inject_bad,parity_capture_ram_error\..*injected_error,capture parity that ignores inject); \
 	  $(call parity_bad,table_inject_bad,parity_table_ram_error\..*injected_error,table parity that ignores inject); \
 	  exit $$failed
