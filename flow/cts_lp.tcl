@@ -60,6 +60,19 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates in the tree's threshold voltage: $gates"
 
+# A level can give the memories' own gates a stronger drive, since each drives a macro clock pin of 25 fF.
+if {[info exists ::env(MEMORY_GATE_DRIVE)] && $::env(MEMORY_GATE_DRIVE) ne ""} {
+  dict for {gate entry} $memory_gates {
+    set name [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] ICG$::env(MEMORY_GATE_DRIVE)]
+    set variant [[ord::get_db] findMaster $name]
+    if {$variant eq "NULL"} {
+      error "no $name for memory clock gate [$gate getName]"
+    }
+    $gate swapMaster $variant
+  }
+  puts "memory clock gates of drive $::env(MEMORY_GATE_DRIVE): [dict size $memory_gates]"
+}
+
 # clock trees; the builder balances the branches behind clock gates only coarsely, so they are evened out below
 clock_tree_synthesis \
   -balance_levels \

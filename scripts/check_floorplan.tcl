@@ -202,6 +202,10 @@ foreach group [$block getGroups] {
     continue
   }
   foreach inst [$group getInsts] {
+    # tie cells take the names of the macro pins they hold, and may stand in another region
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
     set name [plain [$inst getName]]
     if {[regexp $setting(PASSTHRU_INSTANCES) $name] && [$region getRegionType] eq "EXCLUSIVE"} {
       set fence [box_um [lindex [$region getBoundaries] 0]]

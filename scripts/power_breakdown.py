@@ -73,7 +73,8 @@ PORT_UNITS = [
 ]
 
 # enable pins of each macro, for the memory clock table
-MACRO_ENABLES = {"fakeram7_256x32": ["ce_in", "we_in"], "fakeregfile_128x64": ["wen_in", "ren_in"]}
+MACRO_ENABLES = {"fakeram7_256x32": ["ce_in", "we_in"], "fakeram7_256x34": ["ce_in", "we_in"],
+                 "fakeregfile_128x64": ["wen_in", "ren_in"], "fakeregfile_32x46": ["wen_in", "ren_in"]}
 
 
 class Failure(Exception):

@@ -76,6 +76,11 @@ sdc = ["constraints/dpd_parity_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# the base's capture macro, which the derivative does not hold, for reading the base's layout in frozen
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/macros/fakeram7_256x34.sv"]
