@@ -13,6 +13,9 @@ the change of the metal revision, with the test of each case it raises.
 Finding 23 is the speed grade ``dpd_fast``, finding 24 the compact
 derivative ``dpd_compact`` and finding 25 the low-power revision
 ``dpd_lp``, each with the run or check that answers each of its risks.
+The plan of the parity derivative ``dpd_parity`` was reviewed the same
+way, and its six findings, numbered 15 to 20 in that review, stand
+together in row 26.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +281,37 @@ derivative ``dpd_compact`` and finding 25 the low-power revision
        netlist and RTL. Drop: sign-off's drop with the base's feed points
        and the 1.5% goal. Released levels: ``make check-released`` in
        ``make signoff`` against release 1.4's digests
+   * - 26
+     - The parity derivative adds parity to every memory word. (15) The
+       engine's table check aborted every round over a table that software
+       had not loaded, since UPDATE runs all four pairs. (16) The base
+       reserved no offsets for new registers: 0x040 to 0x04C hold the
+       whitening taps. (17) The power budget used estimates of its own and
+       left out the parity files' read clocks, which run with the tables'
+       every cycle. (18) A parity file beside its table covered half of the
+       DAC pins and pushed the correction sum and DAC port registers away,
+       on a path with about 40 ps of routed slack. (19) A ``CMD.COMMIT``
+       after a parity abort committed shadow coefficients computed from a
+       bad word. (20) The final revision's testbench expects 0x050 and
+       0x054 to be unmapped.
+     - high
+     - (15) A table check counts only while the pair's ``GLITCH_EN`` bit is
+       set. (16, 20) ``PARITY_CTRL`` and ``PARITY_STATUS`` at 0x058 and
+       0x05C, unmapped in every earlier revision. (17) The specification's
+       3 and 4 mW, with 4 mW for each parity file, and the write clocks of
+       the parity files gated. (18) Each parity file stands flush with the
+       south edge at the east end of its column, pins west. (19) A parity
+       abort copies the active coefficients back into the shadow set, as
+       every abort does (interface, section Parity derivative; plan,
+       section Parity derivative).
+     - (15) parity test ``disabled`` and the final revision's testbench on
+       the derivative. (16) parity test ``registers``. (17) sign-off's
+       power and ``make power-estimate`` beside the low-power revision's,
+       and ``make power-breakdown`` by macro and kind. (18) ``make
+       table-paths``, the table-to-DAC paths at SS beside the low-power
+       revision's, and the pictures in runs/parity. (19) parity test
+       ``abort``. (20) the final revision's testbench on the derivative,
+       whose patch changes only the revision it expects
 
 Cases worked through the filter without a fault: widths and saturation
 with full-scale residues and the largest taps of both signs, the exact

@@ -16,6 +16,7 @@ PARITY_SDC = constraints/dpd_parity_func.sdc
 PARITY_SHIFT_SDC = constraints/dpd_parity_shift.sdc
 PARITY_FLOOR_SETTINGS = SDC_FILE=$(PARITY_SDC) SHIFT_SDC_FILE=$(PARITY_SHIFT_SDC) MACRO_NAMES='$(PARITY_MACROS)' CAPTURE_MACRO=fakeram7_256x34 PARITY_MACRO=fakeregfile_32x46 \
   SCRIPT_1_floorplan=flow/floorplan_parity.tcl INPUT_1_floorplan='$(PARITY_NETLIST_SYNTH) flow/labels.tcl $(FROZEN_BASE_DEF)' \
+  SCRIPT_2_grid=flow/grid_parity.tcl PARITY_M5_WIDTH=0.216 PARITY_M5_PITCH=1.2 PARITY_M6_PITCH=2.7 \
   FROZEN_BASE_DEF=$(FROZEN_BASE_DEF) FENCE_SHIFT=$(PARITY_FENCE_SHIFT) ENGINE_GROWTH=0 REGION_DENSITY_MAX=0.75
 # The chains are reordered by clock leaf after the tree (flow/restitch.tcl). The memories' clock gates drive
 # 25 fF macro pins; at the size of one they came about 100 ps after the registers, and the tree's balancing
@@ -220,3 +221,17 @@ parity-pictures:
 	  PICTURE_RESOLUTION=0.2 PICTURE_CELLS_ONLY=1 QT_QPA_PLATFORM=offscreen $(OPENROAD_SCRIPT) flow/picture.tcl > /dev/null
 	python3 scripts/congestion_map.py $(PARITY_PNR_DIR)/reports/8_global.guide \
 	  $(PARITY_PNR_DIR)/reports/8_global_congestion.rpt $(PARITY_PICTURES)/congestion.png
+
+# table-read paths at SS, the derivative's beside the low-power revision's, on sign-off's extraction
+.PHONY: table-paths
+table-paths:
+	@mkdir -p build/paths
+	TABLE_DEF=$(LP_DEF) TABLE_SPEF=build/signoff/dpd_lp/parasitics/SS.spef SDC_FILE=constraints/dpd_func.sdc \
+	  TABLE_OUT=build/paths/table_lp.tsv $(OPENROAD_SCRIPT) scripts/table_paths.tcl > build/paths/table_lp.log 2>&1 \
+	  || { tail -n 20 build/paths/table_lp.log; exit 1; }
+	TABLE_DEF=$(PARITY_DEF) TABLE_SPEF=build/signoff/dpd_parity/parasitics/SS.spef SDC_FILE=$(PARITY_SDC) \
+	  MACRO_NAMES='$(PARITY_MACROS)' TABLE_OUT=build/paths/table_parity.tsv $(OPENROAD_SCRIPT) scripts/table_paths.tcl \
+	  > build/paths/table_parity.log 2>&1 || { tail -n 20 build/paths/table_parity.log; exit 1; }
+	@grep -q '^# end: 4 read ports' build/paths/table_lp.tsv && grep -q '^# end: 8 read ports' build/paths/table_parity.tsv \
+	  || { echo "a read port has no timed path"; exit 1; }
+	cat build/paths/table_lp.tsv build/paths/table_parity.tsv

@@ -122,8 +122,9 @@ while {[set port [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]] ne "NULL"} {
   }
   lappend new_order $last
 
-  # links again, from the scan input to the last flop, with the buffers of old links taken away
-  set source [$port getNet]
+  # links again, from the scan input's buffered net to the last flop, with the buffers of old links taken away
+  set first_net [[[lindex $order 0] findITerm SI] getNet]
+  set source $first_net
   set wire 0
   set after 0
   set previous ""
@@ -131,7 +132,7 @@ while {[set port [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]] ne "NULL"} {
     set si [$flop findITerm SI]
     set old [$si getNet]
     $si disconnect
-    while {$old ne "NULL" && ![llength [$old getBTerms]]} {
+    while {$old ne "NULL" && $old ne $first_net && ![llength [$old getBTerms]]} {
       set loads 0
       foreach iterm [$old getITerms] {
         if {[$iterm isInputSignal]} {
