@@ -12,13 +12,16 @@ function with ``clk`` at 800 ps (1.25 GHz), laid out anew for the same
 slot, and the compact derivative ``dpd_compact`` has that function on a
 smaller outline for a smaller slot. The low-power revision ``dpd_lp`` has
 the final revision's function with its memories' clocks gated and a
-clock tree of its own, for the final revision's slot. All six are
-hardened flat. The first three are signed off against
+clock tree of its own, for the final revision's slot. The parity
+derivative ``dpd_parity`` has the low-power revision's function with
+parity on every memory word, 16 macros of its own and the base's pins,
+for the base's slot. All seven are hardened flat. The first three are signed off against
 signoff/dpd.limits.toml, the grade against the same limits with ``clk``
 at 800 ps (signoff/dpd_fast.limits.toml), the derivative against them
 with the compact slot's outline (signoff/dpd_compact.limits.toml), and
 the low-power revision against them with a power goal
-(signoff/dpd_lp.limits.toml).
+(signoff/dpd_lp.limits.toml), and the parity derivative against them
+with the estimates of its new macros (signoff/dpd_parity.limits.toml).
 
 Deliverables
 ------------
@@ -245,6 +248,80 @@ are stitched by the revision's own placement: the same nine chains and
 ports, other flops in another order, and scan shift through it passes
 (``make scan-shift``). Software sees the final revision's behaviour and
 ``ID`` revision 0x12.
+
+Parity derivative in the base's slot
+------------------------------------
+
+The parity derivative ``dpd_parity`` has the low-power revision's
+function and adds odd parity to every capture word and table entry, with
+the registers, checks and injection of the interface specification
+(Maladin-DPD interface, section Parity derivative). It is laid out on the
+base's outline, pins, pin order and M7 supply with macros of its own
+(runs/signoff-parity.rst). Its views are built by ``make parity-views``
+and kept under ``views/dpd_parity``. The top takes it in the base's slot
+and gains or changes:
+
+- The registers. ``PARITY_CTRL`` (0x058) and ``PARITY_STATUS`` (0x05C),
+  both writable in every state, reset by ``rst_n`` and kept by
+  ``presetn`` alone. ``irq`` now also rises while ``IRQ_EN`` is set and a
+  status bit is set, through a synchronizer, about three ``pclk`` cycles
+  after the error; the interrupt handler reads ``PARITY_STATUS`` beside
+  ``IRQ_STATUS`` and clears its bits by writing 1. A round that reads a
+  word with bad parity aborts with ``CAUSE`` 6. ``ID`` reads revision
+  0x13. Software of the final revision runs unchanged while no error is
+  found.
+- The macros, all with their M4 pins horizontal:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - pair
+       - capture, ``fakeram7_256x34`` (R0 and MY)
+       - table, ``fakeregfile_128x64`` (MY)
+       - parity, ``fakeregfile_32x46`` (R0)
+     * - 0
+       - 9.072 and 18.090, 55.2 µm
+       - 1.080, 2.16 µm
+       - 28.944, 2.16 µm
+     * - 1
+       - 43.416 and 52.434, 55.2 µm
+       - 37.098, 2.16 µm
+       - 63.666, 2.16 µm
+     * - 2
+       - 77.706 and 86.724, 55.2 µm
+       - 71.766, 2.16 µm
+       - 98.388, 2.16 µm
+     * - 3
+       - 111.834 and 120.852, 55.2 µm
+       - 106.488, 2.16 µm
+       - 131.868, 2.16 µm
+
+  The places are the macros' lower left corners in the die, the residue
+  macro of each pair 9.018 µm east of its code macro. The pass-through
+  fence stands 3.24 µm east of the base's, still under its pins.
+- The power. With the specification's estimates (3 mW a capture macro,
+  4 mW a table and a parity file) the block draws POWER_EST mW at the
+  sustained workload, against the low-power revision's 72.7 mW, and
+  sign-off's figure, which counts the SRAMs twice, is POWER_SO mW
+  (estimates, stand-in run of ``make parity-power``). The standard cells
+  draw POWER_CORNERS mW at SS, TT and FF. The static drop is DROP_VDD% on
+  VDD and DROP_VSS% on VSS.
+- The insertion delays. The ``clk`` registers lie 302 to 333 ps after
+  the pin at SS, 219 to 239 ps at TT and 167 to 190 ps at FF (the
+  low-power revision's 305 to 356, 226 to 261 and 177 to 212 ps), and the
+  ``pclk`` registers 109 to 117, 80 to 85 and 64 to 67 ps. The top
+  balances its tree again with these models.
+
+The LEF and the pin order file equal the low-power revision's byte for
+byte, since the abstract covers the whole die and the pins are the base's.
+The scan-chain file differs: the same nine chains and ports, other flops
+in another order, since the chains are reordered by clock leaf after the
+tree. The production test uses injection to test every checker: with
+``INJECT_CODE``, ``INJECT_RES`` or ``INJECT_TABLE`` set it writes words of
+each pair through ``CAP_DATA`` or ``TBL_DATA``, clears the bit, reads the
+words back and expects the status bit of exactly that class and pair,
+then writes the words again without injection and expects no bit. The
+same sequence with ``IRQ_EN`` set tests the interrupt.
 
 Integration assumptions
 -----------------------

@@ -155,11 +155,12 @@ lp-pictures:
 CORNER_POWER_LEVEL ?= dpd_lp
 CORNER_POWER_ODB ?= $(LP_PNR_DIR)/results/10_finish.odb
 CORNER_POWER_OUT = build/power/corners_$(CORNER_POWER_LEVEL)
+CORNER_POWER_EXTRACTION ?= build/signoff/$(CORNER_POWER_LEVEL)
 .PHONY: power-corners
 power-corners:
 	@mkdir -p $(CORNER_POWER_OUT)
 	@for corner in SS TT FF; do \
-	  STAGE_ODB=$(CORNER_POWER_ODB) STAGE_CORNER=$$corner STAGE_SPEF=build/signoff/$(CORNER_POWER_LEVEL)/parasitics/$$corner.spef \
+	  STAGE_ODB=$(CORNER_POWER_ODB) STAGE_CORNER=$$corner STAGE_SPEF=$(CORNER_POWER_EXTRACTION)/parasitics/$$corner.spef \
 	    STAGE_ACTIVITY=build/signoff/$(CORNER_POWER_LEVEL)/activity/activity.tcl STAGE_ACTIVITY_PINS=all \
 	    STAGE_OUT=$(CORNER_POWER_OUT)/$$corner.txt RESULTS_DIR=$(CORNER_POWER_OUT) REPORTS_DIR=$(CORNER_POWER_OUT) \
 	    $(call run_layout,scripts/stage_power.tcl,$(CORNER_POWER_OUT)/$$corner.log) > /dev/null \

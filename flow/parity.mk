@@ -181,7 +181,8 @@ PARITY_OWN_CHECKS = parity-same-rtl parity-tests prove-parity prove-parity-bad p
 # Sign-off's power and drop refuse a macro estimate for a macro that the layout does not hold, and the
 # derivative's locked limits keep the base's capture macro among them. Until the command takes them, power and
 # drop are run from a copy of the configuration whose limits leave that one estimate out, and every other
-# limit and setting is the derivative's own.
+# limit and setting is the derivative's own. The bench runs beside them for the window's figures, which the
+# power breakdown reads.
 PARITY_POWER_DIR = $(PARITY_DIR)/power_standin
 PARITY_POWER_RUN = build/signoff/dpd_parity_power
 .PHONY: parity-power
@@ -194,7 +195,7 @@ parity-power:
 	  > $(PARITY_POWER_DIR)/dpd_parity.toml
 	@grep -q '$(PARITY_POWER_DIR)/dpd_parity.limits.toml' $(PARITY_POWER_DIR)/dpd_parity.toml \
 	  || { echo "the configuration copy does not include the limits copy"; exit 1; }
-	signoff run $(PARITY_POWER_DIR)/dpd_parity.toml --only power,ir --out $(PARITY_POWER_RUN) -j $(SIGNOFF_THREADS) \
+	signoff run $(PARITY_POWER_DIR)/dpd_parity.toml --only bench,power,ir --out $(PARITY_POWER_RUN) -j $(SIGNOFF_THREADS) \
 	  > $(PARITY_POWER_DIR)/signoff.log 2>&1; status=$$?; tail -n 6 $(PARITY_POWER_DIR)/signoff.log; \
 	  [ $$status -eq 0 ] && grep -q '^PASS  power' $(PARITY_POWER_DIR)/signoff.log && grep -q '^PASS  ir' $(PARITY_POWER_DIR)/signoff.log
 	python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
@@ -235,3 +236,9 @@ table-paths:
 	@grep -q '^# end: 4 read ports' build/paths/table_lp.tsv && grep -q '^# end: 8 read ports' build/paths/table_parity.tsv \
 	  || { echo "a read port has no timed path"; exit 1; }
 	cat build/paths/table_lp.tsv build/paths/table_parity.tsv
+
+# standard-cell power at SS, TT and FF with the stand-in run's activity on sign-off's extraction
+.PHONY: parity-power-corners
+parity-power-corners:
+	$(PARITY_WITH_MACROS) power-corners CORNER_POWER_LEVEL=dpd_parity_power \
+	  CORNER_POWER_ODB=$(PARITY_PNR_DIR)/results/10_finish.odb CORNER_POWER_EXTRACTION=build/signoff/dpd_parity

@@ -1,0 +1,185 @@
+Parity derivative dpd_parity
+============================
+
+The parity derivative has the low-power revision's function with odd parity
+on every memory word (Maladin-DPD interface, section Parity derivative),
+laid out on the base's outline, pins, pin order and M7 supply with 16
+macros of its own (doc/plan.rst section Parity derivative, ``make
+parity-layout``). Its RTL change is ``eco/dpd_parity.patch``, applied after
+the three revision patches. It is signed off by ``signoff/dpd_parity.toml``
+against the locked limits. Attempts p1 to p5 were built in a development
+folder and judged after the tree, at the global route and routed; p5 is
+the chosen one, signed off in run d5 of the same folder.
+
+Function
+--------
+
+The final revision's testbench runs on the derivative with one line
+changed, the revision it expects (``REVISION = 8'h13``), and passes its
+twelve runs. Nine parity tests written from the specification
+(``tb/dpd_parity_tb.sv``) run in sign-off's coverage and mutants as an
+extra bench and, as ``make parity-tests``, in the simulator from a random
+start. ``make prove-parity`` proves each wrapper's read data equal to the
+low-power revision's from equal contents, and its checkers silent on every
+word written without injection and raised on every injected one, by
+k-induction (four tasks, about 3 minutes); ``make prove-parity-bad`` gets a
+counterexample for each of seven broken copies, among them an inverted
+parity bit and a parity mask that ignores the table's write mask. ``make
+parity-same-rtl`` holds the tree to the low-power revision's outside the
+files that the patch names. The model's parity layer has 18 self-tests
+(``tests/test_parity_model.py`` in the derivative's tree).
+
+Trial synthesis and regions
+---------------------------
+
+The trial synthesis gave 44,363 cells against the low-power revision's
+43,632, with 9,026 registers (76 more) and 94 clock gates; the chosen RTL,
+with a write gate of its own for each parity file, gives 44,380. The lanes
+grow by 26 to 33 µm² of parity trees and checkers each and the east strip
+by 39 µm². The floorplan shifts the pass-through fence 3.24 µm east and
+shares the lane area by cells (plan, section Parity derivative). Estimated
+before layout and routed in p5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - synthesized density
+     - routed, estimated
+     - routed, p5
+   * - lanes 0 to 3
+     - 57.4%
+     - about 70%
+     - 68.2 to 68.9%
+   * - pass-through fence
+     -
+     - about 53%
+     - 52.0%
+   * - east strip
+     - 56.4%
+     - about 66%
+     - 65.1%
+
+Attempts
+--------
+
+Each attempt ran from the floorplan or the tree to the routed ECO. Slacks
+are the ECO stage's own at SS (setup) and FF and SS (hold); insertion and
+skew are the clock report's on the extracted layout at SS; scan-link hold
+buffers are counted by ``scripts/scan_hold.py`` on the routed netlist. The
+pictures after the tree and the congestion maps of the global route are
+``runs/parity/pN_tree.png`` and ``pN_congestion.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - setup, hold FF / SS
+     - ``clk`` mean, latest, skew
+     - hold buffers, on scan links
+     - result
+   * - p1
+     - floorplan, chains reordered by leaf after the tree, the low-power
+       revision's back end
+     - +16.5, +8.9 / +19.8 ps
+     - 361.3, 382.5, 39.1 ps
+     - 2,158, 409
+     - One write gate clocked both the table and its parity file, a column
+       apart: the gates reached the macros 612 to 647 ps after the root
+       before balancing, the tree's target rose to 386 ps, and sign-off
+       found four slew (0.586 ns) and capacitance (55.3 fF) misses on
+       them.
+   * - p2
+     - a write gate for each parity file; the check's offset taken every
+       cycle (it missed setup at global route from the far end of the
+       read port)
+     - +8.1, +10.0 / +14.6 ps
+     - 351.2, 383.1, 67.8 ps
+     - 1,798, 340
+     - The memory gates, of drive 1 on 25 fF pins, came about 100 ps
+       after the registers, and balancing moved them onto the trunks:
+       every register came 45 ps later on average and the skew doubled.
+   * - p3
+     - memory clock gates of drive 3
+     - +21.0, +9.9 / +13.6 ps
+     - 318.3, 339.5, 39.0 ps
+     - 1,164, 237
+     - Sign-off found ``scan_in[2]`` driving a flop directly: the
+       reordering had linked a chain's new first flop to the port and
+       removed its input buffer. With the estimates the VDD drop was
+       2.47% at pair 1's parity file (17.3 mV).
+   * - p4
+     - the reordered chains keep their scan input buffers
+     - +17.3, +9.8 / +13.3 ps
+     - 318.1, 339.6, 39.3 ps
+     - 1,162, 225
+     - The drop is p3's.
+   * - p5
+     - a grid of its own over each parity file: M5 straps 0.216 µm wide at
+       1.2 µm and M6 straps of its own, tied to the M7 straps above
+     - +22.2, +9.9 / +21.8 ps
+     - 318.8, 332.9, 30.4 ps
+     - 1,081, 174
+     - Chosen. The layout's own drop estimate at the worst parity file fell
+       from 18.0 to 4.7 mV, and the stand-in's drop to 1.43% on VDD.
+
+Every attempt's global route ended with a few dozen gcell edges one or two
+tracks over, none short of tracks by more, at the code macro pins of lane
+3 as in the low-power revision (124 to 127% of what the router can fill
+there), and detailed routing left no marker.
+
+Scan-link hold buffers
+----------------------
+
+The chains are stitched by location before the tree. The tree stage then
+reorders each chain by clock leaf (``flow/restitch.tcl``): each chain keeps
+its flops, its ports and its last flop, and takes the leaves in a snake over
+its stripe with each leaf's flops in a snake. Links across leaves fall from
+3,899 to 969 over the nine chains in p5. Counted as a hold buffer that drives a
+scan input, or another hold buffer on a scan link:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - hold buffers
+     - on scan links
+   * - low-power revision, run clean16
+     - 2,717
+     - 1,410 (51.9%)
+   * - parity derivative, p5
+     - 1,081
+     - 174 (16.1%)
+
+``make parity-scan-hold`` holds the derivative's count below the low-power
+revision's, and ``make scan-hold-bad`` refuses a case with two scan-link
+hold buffers against a bound of one.
+
+Table-to-DAC paths
+------------------
+
+``make table-paths`` times the worst path from each table's read pins and
+each parity file's at SS with sign-off's extraction.
+
+Power and drop
+--------------
+
+Sign-off's power and drop checks stop on the locked estimate of
+``fakeram7_256x32``, a macro that the derivative replaces, so they stand
+in signoff/pending with ``tool:`` reasons. ``make parity-power`` runs
+them from a copy of the configuration whose limits leave out that one
+line.
+
+What failed on the way
+----------------------
+
+- The floorplan check first found lane 3's column from a tie cell named
+  after a parity file's pins that stood in the east strip; it now takes a
+  region's pair from its registers.
+- The power and drop checks of sign-off cannot run with the locked
+  limits (above).
+- The four-state simulator leaves the contents of unloaded tables unknown,
+  and their parity too, so the parity test ``disabled`` fails there from
+  an unknown start; ``make parity-tests`` runs the tests from a random
+  two-state start, as sign-off's bench does.
