@@ -101,3 +101,46 @@ prove-parity-bad: parity-proof-sources
 	  $(call parity_bad,capture_inject_bad,parity_capture_ram_error\..*injected_error,capture parity that ignores inject); \
 	  $(call parity_bad,table_inject_bad,parity_table_ram_error\..*injected_error,table parity that ignores inject); \
 	  exit $$failed
+
+# The mutant that survives sign-off's draw holds the parity file's write gate open: its write port is then
+# clocked every cycle, and writes only with its write enable as before. The proof shows that the table
+# wrapper so changed answers as written at every port, from equal contents, by k-induction; a copy whose
+# parity write gate never opens must give a counterexample.
+PARITY_GATE_SBY = tests/formal/parity_gate.sby
+.PHONY: parity-gate-sources prove-parity-gate prove-parity-gate-bad
+parity-gate-sources: parity-proof-sources
+	rm -rf $(PARITY_PROOF_SRC)/gate $(PARITY_PROOF_SRC)/gate_bad
+	mkdir -p $(PARITY_PROOF_SRC)/gate $(PARITY_PROOF_SRC)/gate_bad
+	@for copy in gate:1 gate_bad:0; do \
+	  sed -e "s/^module dpd_table_ram_parity (/module dpd_table_ram_gate (/" \
+	    -e "/u_parity_write_gate (/,/);/s/^\( *\.enable *\)(wr_en),$$/\1(1'b$${copy#*:}),/" \
+	    $(PARITY_PROOF_SRC)/dpd_table_ram_parity.sv > $(PARITY_PROOF_SRC)/$${copy%%:*}/dpd_table_ram_gate.sv; \
+	  changed=$$(diff $(PARITY_PROOF_SRC)/dpd_table_ram_parity.sv $(PARITY_PROOF_SRC)/$${copy%%:*}/dpd_table_ram_gate.sv | grep -c '^>'); \
+	  [ "$$changed" -eq 2 ] || { echo "the parity write gate's copy $${copy%%:*} changed $$changed lines, not 2"; exit 1; }; \
+	done
+
+define parity_gate_proof
+PARITY_PROOF_SOURCES=$(abspath $(PARITY_PROOF_SRC)) timeout $(FORMAL_LIMIT) \
+  sby -f -j $(FORMAL_JOBS) -d $(PARITY_PROOF_DIR)/$(1) $(PARITY_GATE_SBY) $(1) > $(PARITY_PROOF_DIR)/$(1).log 2>&1; \
+status=$$?; \
+grep -E 'summary: (Elapsed clock|engine_0|counterexample|  failed|successful)|DONE|ERROR' $(PARITY_PROOF_DIR)/$(1).log
+endef
+
+prove-parity-gate: parity-gate-sources
+	@$(call parity_gate_proof,gate); \
+	  if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(PARITY_PROOF_DIR)/gate.log; then \
+	    echo "table wrapper with its parity write gate held open proved equal to the one as written"; \
+	  else \
+	    echo "table wrapper with its parity write gate held open not proved equal (exit $$status)"; exit 1; \
+	  fi
+
+prove-parity-gate-bad: parity-gate-sources
+	@$(call parity_gate_proof,gate_bad); \
+	  if [ $$status -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $(PARITY_PROOF_DIR)/gate_bad.log \
+	    && grep -A1 'counterexample trace \[basecase\]' $(PARITY_PROOF_DIR)/gate_bad.log \
+	      | grep -Eq 'failed assertion parity_table_gate_check\..*(error_equal|parity_equal|parity_word_equal) ' \
+	    && [ -f $(PARITY_PROOF_DIR)/gate_bad/engine_0/trace.vcd ]; then \
+	    echo "table wrapper whose parity write gate never opens rejected"; \
+	  else \
+	    echo "table wrapper whose parity write gate never opens not rejected (exit $$status)"; exit 1; \
+	  fi

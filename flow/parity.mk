@@ -169,7 +169,8 @@ parity-clock-report:
 	$(PARITY_WITH_MACROS) clock-report CLOCK_DEF=$(PARITY_DEF) REPORTS_DIR=$(PARITY_PNR_DIR)/reports \
 	  CLOCK_LATENCY_LIMIT=$(PARITY_CLOCK_LATENCY_LIMIT)
 
-PARITY_OWN_CHECKS = parity-same-rtl parity-tests prove-parity prove-parity-bad parity-compare-def parity-compare-def-bad \
+PARITY_OWN_CHECKS = parity-same-rtl parity-tests prove-parity prove-parity-bad prove-parity-gate prove-parity-gate-bad \
+  parity-compare-def parity-compare-def-bad \
   parity-floorplan-check parity-equivalence parity-root parity-spares parity-scan-hold scan-hold-bad macro-pins macro-pins-bad \
   parity-scan-shift parity-xprop parity-vt-share parity-clock-report \
   worst-paths:PATHS_RUN=build/signoff/dpd_parity:PATHS_OUT=build/paths/worst_paths_parity.rst \
