@@ -7,8 +7,8 @@ the uncertainty in, and ideal clocks until the clock tree is built. Hold
 is at FF. Area is the placed standard-cell area without taps. The record
 of each deciding run is in the file named in the last column.
 
-runs/signoff.csv holds the main figures of the five levels from run clean13 and of ``dpd_lp`` from
-run clean15. The sign-off
+runs/signoff.csv holds the main figures of the five levels from run clean13, of ``dpd_lp`` from
+run clean15 and of ``dpd_parity`` from run clean17. The sign-off
 command writes it in ``make signoff SIGNOFF_FLAGS=--record`` and checks
 every later whole run against it within 2%.
 
@@ -553,6 +553,67 @@ every later whole run against it within 2%.
      - 0 router markers
      - 52,076
      - signoff-lp.rst
+   * - p1
+     - 2d59c0d, dev build
+     - 4
+     - parity derivative, floorplan from the base's pins, chains reordered
+       by leaf, the low-power revision's back end, to GDS; sign-off: four
+       slew and capacitance misses at the shared write gates
+     - +32.2
+     - 0
+     - +7.5 (FF)
+     - 74 edges over, 0 short
+     - 0 router markers
+     - 51,734
+     - signoff-parity.rst
+   * - p2
+     - e65865a, dev build
+     - 4
+     - a write gate for each parity file, the check's offset every cycle,
+       to GDS
+     - +8.1 (ECO stage)
+     - 0
+     - +10.0 (FF, ECO stage)
+     - 80 edges over, 0 short
+     - 0 router markers
+     - 51,826
+     - signoff-parity.rst
+   * - p3
+     - f4ca917, dev build
+     - 4
+     - memory clock gates of drive 3, to GDS; sign-off: ``scan_in[2]``
+       without its port buffer, drop 2.47% with the estimates
+     - +31.9
+     - 0
+     - +8.1 (FF)
+     - 89 edges over, 0 short
+     - 0 router markers
+     - 51,156
+     - signoff-parity.rst
+   * - p4
+     - b1ba32c without its grid, dev build
+     - 4
+     - the reordered chains keep their scan input buffers, to GDS
+     - +17.3 (ECO stage)
+     - 0
+     - +9.8 (FF, ECO stage)
+     - 85 edges over, 0 short
+     - 0 router markers
+     - 51,171
+     - signoff-parity.rst
+   * - p5, d5
+     - b1ba32c and ddfaece, dev build
+     - 4
+     - a grid of its own over each parity file, to GDS, views committed;
+       sign-off d5: 27 checks passed, power, drop and drop goal open
+       (tool), record not written; stand-in power 118.8 mW, drop 1.43%
+     - +32.7
+     - 0
+     - +8.0 (FF)
+     - 97 edges over, 0 short
+     - 0 router markers
+     - 50,996
+     - signoff-parity.rst
    * - clean15
      - 184364e
      - 4

@@ -129,6 +129,40 @@ tracks over, none short of tracks by more, at the code macro pins of lane
 3 as in the low-power revision (124 to 127% of what the router can fill
 there), and detailed routing left no marker.
 
+Sign-off of p5
+--------------
+
+Run d5 signed off p5 in the development folder (``signoff run
+signoff/dpd_parity.toml``, commit ddfaece): 27 checks passed, the record
+was not written (the run had no ``--record``), and power, drop and the drop
+goal stood open on their pending rows. From its report:
+
+.. code-block:: text
+
+   slack setup/func/SS 0.032697 ns (at least 0), g_pair[0].u_capture.res_count[9]$_SDFFE_PP0P_/QN
+         to g_pair[0].u_capture.u_res_ram.u_macro/wd_in[32]
+   slack hold/func/FF 0.007965 ns (at least 0), g_pair[2].u_capture.res_count[9]$_SDFFE_PP0P_/QN
+         to g_pair[2].u_capture.u_res_ram.u_macro/ce_in
+   slack hold/func/SS 0.016898 ns (at least 0)
+   clocks port_skew/func/SS/clk 0.01145 ns (at most 0.04444), 0 of 507 port registers over
+   mutants all 96.667 % (at least 85), 29 of 30 caught
+   mutants control 95 % (at least 70), 19 of 20 caught
+   coverage lines 100 %, 886 of 886; branches 100 %, 374 of 374
+   SIGNOFF FAIL dpd_parity (not signed off): 27 passed; failed: record; open: power, ir, goals
+
+The mean ``clk`` insertion at SS is 324.0 ps against the bar of 348 ps, the
+skew 29.8 ps, 50,996 cells are placed with 2.2% SLVT, and the ``clk`` root
+stands 2.3 µm from its port. The worst setup path ends at a capture
+macro's parity bit: the residue write counter feeds the address and, through
+the write data's parity tree after the port registers, bit 32 of the word.
+The worst hold at FF is a capture enable.
+
+Of the two surviving mutants, 92 is the ``basis_valid`` survivor of every
+level (``make prove-basis``). Mutant 19 holds pair 3's parity write gate
+open, so the parity file's write port is clocked in every cycle and still
+writes only with its write enable; ``make prove-parity-gate`` proves the
+table wrapper so changed equal to the one as written at every port.
+
 Scan-link hold buffers
 ----------------------
 
@@ -160,16 +194,87 @@ Table-to-DAC paths
 ------------------
 
 ``make table-paths`` times the worst path from each table's read pins and
-each parity file's at SS with sign-off's extraction.
+each parity file's at SS with sign-off's extraction, on run d5's layout and
+on the low-power revision's of run clean16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - low-power revision, table
+     - derivative, table
+     - derivative, parity file
+   * - 0
+     - +153.5 ps, to ``correction[17]``
+     - +121.2 ps, to ``partial_1[17]``
+     - +182.2 ps, to its check
+   * - 1
+     - +120.9 ps, to ``correction[17]``
+     - +37.3 ps, to ``partial_2[15]``
+     - +180.4 ps
+   * - 2
+     - +103.1 ps, to ``partial_1[11]``
+     - +108.6 ps, to ``correction[17]``
+     - +176.4 ps
+   * - 3
+     - +138.4 ps, to ``correction[17]``
+     - +101.6 ps, to ``partial_1[16]``
+     - +162.8 ps
+
+Pair 1's path is the one to watch. Its logic is the low-power revision's,
+an inverter and ten gates of the partial sum's carry, but the table's read
+clock reaches the macro at 350.9 ps and the endpoint's at 307.6 ps, so 43
+ps of the period go to skew; the macro clock pins are balanced to the
+registers' mean, and this register hangs on an early leaf. The parity
+files' reads end at their own checks' flops, 163 to 182 ps early, and each
+table read bit gains one load, its check's XOR input. The DAC ports keep
++88.2 ps of output setup at SS.
 
 Power and drop
 --------------
 
 Sign-off's power and drop checks stop on the locked estimate of
-``fakeram7_256x32``, a macro that the derivative replaces, so they stand
-in signoff/pending with ``tool:`` reasons. ``make parity-power`` runs
-them from a copy of the configuration whose limits leave out that one
-line.
+``fakeram7_256x32``, a macro that the derivative replaces ("power.macro_mw:
+fakeram7_256x32 must be a macro of the layout, with a power above zero"),
+so they stand in signoff/pending with ``tool:`` reasons. ``make
+parity-power`` runs them from a copy of the configuration whose limits
+leave out that one line, with the bench beside them for the window's
+figures. At the sustained window, TT (estimates, SRAMs by their
+typical-only views and the specification's figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - low-power revision, clean15
+     - derivative, p3
+     - derivative, p5
+   * - sign-off's power, SRAMs counted twice
+     - 90.4 mW
+     - 118.9 mW
+     - 118.8 mW
+   * - with the specification's SRAM estimates (``make power-estimate``)
+     - 72.7 mW
+     -
+     - 88.3 mW
+   * - static drop VDD, VSS
+     - 0.93%, 0.75%
+     - 2.47%, 1.75%
+     - 1.43%, 1.29%
+   * - standard cells at SS, TT, FF (``make parity-power-corners``)
+     - 26.3, 32.7, 42.7 mW
+     -
+     - 25.8, 32.4, 42.1 mW
+
+The estimate rises by the specification's 16 mW for the four parity files
+(4 mW each, an upper figure) and falls 0.3 mW in the standard cells, where
+the parity trees and checkers add less than the hold buffers that the
+reordered chains save. Sign-off's figure rises by those 16 mW and by the
+parity files' own view power, their read clocks running with the tables'
+every cycle. The worst drop of both rails lies at a parity file: in p3
+17.3 mV on VDD at pair 1's, under the base's macro grid of two 0.12 µm M5
+straps, in p5 9.99 mV at pair 3's with its own grid. ``doc/drop_vdd_parity.png``
+is p5's VDD map.
 
 What failed on the way
 ----------------------
