@@ -28,7 +28,10 @@ for vt in RVT LVT SLVT; do
     cells="$cells $(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)"
   done
 done
-macros="$lib_dir/fakeram7_256x32.lib $lib_dir/fakeregfile_128x64.lib"
+macros=""
+for macro in ${SYNTH_MACROS:-fakeram7_256x32 fakeregfile_128x64}; do
+  macros="$macros $lib_dir/$macro.lib"
+done
 
 # reference from the RTL, without the scan outputs
 files=${SYNTH_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
