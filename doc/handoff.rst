@@ -1,7 +1,7 @@
 Maladin-DPD hand-off
 ====================
 
-Six levels of the block are delivered, five of them on one outline. The base
+Seven levels of the block are delivered, six of them on one outline. The base
 revision ``dpd`` ships first. The metal revision ``dpd_metal1`` is the
 base with a fix to ``STATUS.CAUSE`` made in metal with the spare cells,
 and the ``ID`` revision 0x11. The final revision ``dpd_final`` takes the
@@ -33,7 +33,8 @@ revision in ``build/views/dpd_final``, and ``make fast-views`` those of
 the speed grade in ``build/views/dpd_fast``, ``make compact-views``
 those of the compact derivative in ``build/views/dpd_compact``, and
 ``make lp-views`` those of the low-power revision in
-``build/views/dpd_lp``. ``make signoff`` builds each set after the
+``build/views/dpd_lp``, and ``make parity-views`` those of the parity
+derivative in ``build/views/dpd_parity``. ``make signoff`` builds each set after the
 sign-off of its level.
 
 .. list-table::
@@ -57,7 +58,8 @@ sign-off of its level.
      - no
    * - constraints
      - ``dpd_func.sdc``, ``dpd_shift.sdc``; for the grade
-       ``dpd_fast_func.sdc``, ``dpd_fast_shift.sdc``
+       ``dpd_fast_func.sdc``, ``dpd_fast_shift.sdc``; for the parity
+       derivative ``dpd_parity_func.sdc``, ``dpd_parity_shift.sdc``
      - copies of ``constraints/``
      - as ``constraints/``
    * - abstract
@@ -93,6 +95,12 @@ clean16 repeated it with ``--release`` on commit b76b8aa, release 1.5
 (runs/signoff-release.rst). The first five levels' layouts and views are
 those of release 1.4, byte for byte. The low-power revision and its views
 are new.
+
+The parity derivative was built, signed off and checked with the other six
+by run clean17, from a clean checkout of commit 544f464 with
+``--record`` (SIGNOFF OPEN, with power and drop standing in on their
+pending rows); its views are those of that run. Release 1.6 is not made
+yet.
 
 Metal revision in place of the base
 -----------------------------------
@@ -300,17 +308,21 @@ and gains or changes:
   macro of each pair 9.018 µm east of its code macro. The pass-through
   fence stands 3.24 µm east of the base's, still under its pins.
 - The power. With the specification's estimates (3 mW a capture macro,
-  4 mW a table and a parity file) the block draws POWER_EST mW at the
+  4 mW a table and a parity file) the block draws 88.3 mW at the
   sustained workload, against the low-power revision's 72.7 mW, and
-  sign-off's figure, which counts the SRAMs twice, is POWER_SO mW
-  (estimates, stand-in run of ``make parity-power``). The standard cells
-  draw POWER_CORNERS mW at SS, TT and FF. The static drop is DROP_VDD% on
-  VDD and DROP_VSS% on VSS.
-- The insertion delays. The ``clk`` registers lie 302 to 333 ps after
-  the pin at SS, 219 to 239 ps at TT and 167 to 190 ps at FF (the
-  low-power revision's 305 to 356, 226 to 261 and 177 to 212 ps), and the
-  ``pclk`` registers 109 to 117, 80 to 85 and 64 to 67 ps. The top
-  balances its tree again with these models.
+  sign-off's figure, which counts the SRAMs twice, is 118.8 mW
+  (estimates, the stand-in run of ``make parity-power`` in run clean17). The standard cells
+  draw 25.8, 32.4 and 42.1 mW at SS, TT and FF (the low-power
+  revision's 26.3, 32.7 and 42.7 mW, ``make parity-power-corners``). The
+  static drop is 1.43% on VDD and 1.29% on VSS, worst at the parity
+  files.
+- The insertion delays. On the extracted layout (``make
+  parity-clock-report``) the ``clk`` registers lie 302 to 333 ps after
+  the pin at SS, 219 to 239 ps at TT and 167 to 190 ps at FF, against the
+  low-power revision's 308 to 347, 225 to 248 and 173 to 200 ps by the
+  same report, and the ``pclk`` registers 109 to 117, 80 to 85 and 64 to
+  67 ps against 115 to 124, 85 to 91 and 68 to 73 ps. The top balances its
+  tree again with the derivative's models.
 
 The LEF and the pin order file equal the low-power revision's byte for
 byte, since the abstract covers the whole die and the pins are the base's.
@@ -443,9 +455,10 @@ together, and err high.
 Rebuilding the views
 --------------------
 
-From a clean checkout, ``make signoff`` rebuilds the six levels, signs
+From a clean checkout, ``make signoff`` rebuilds the seven levels, signs
 them off, and builds their views. For one level on an existing layout,
 ``make views``, ``make metal1-views``, ``make final-views``, ``make
-fast-views``, ``make compact-views`` or ``make lp-views``. The ``-views-install`` target of
+fast-views``, ``make compact-views``, ``make lp-views`` or ``make
+parity-views``. The ``-views-install`` target of
 each copies the LEF, Liberty, pin order and chain file into ``views/``
 for a commit.

@@ -646,3 +646,22 @@ every later whole run against it within 2%.
      - 49,529, metal1 49,529, final 51,989, fast 47,961, compact 49,487,
        lp 52,076
      - signoff-release.rst
+   * - clean17
+     - 544f464
+     - 4
+     - make signoff --record from a clean checkout, seven levels, at most
+       four sign-offs at a time: SIGNOFF PASS for the six released levels,
+       SIGNOFF OPEN for dpd_parity (power, drop and drop goal pending,
+       tool); record written, released layouts byte for byte, the
+       derivative's byte for byte p5's; the derivative's equivalence check
+       run again after e5c75bc and passed
+     - +34.7, metal1 +34.7, final +25.3, fast +10.3, compact +34.9, lp
+       +51.1, parity +32.7
+     - 0
+     - +7.9, metal1 +7.9, final +8.6, fast +8.2, compact +6.8, lp +7.5,
+       parity +8.0 (FF)
+     - 0 short
+     - 0 router markers, sign-off drc pass
+     - 49,529, metal1 49,529, final 51,989, fast 47,961, compact 49,487,
+       lp 52,076, parity 50,996
+     - signoff-release.rst

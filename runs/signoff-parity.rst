@@ -9,7 +9,10 @@ parity-layout``). Its RTL change is ``eco/dpd_parity.patch``, applied after
 the three revision patches. It is signed off by ``signoff/dpd_parity.toml``
 against the locked limits. Attempts p1 to p5 were built in a development
 folder and judged after the tree, at the global route and routed; p5 is
-the chosen one, signed off in run d5 of the same folder.
+the chosen one, signed off in run d5 of the same folder. Run clean17
+rebuilt it from a clean checkout of commit 544f464 with ``--record``, byte
+for byte (final DEF sha 59d2a9b1...), and its sign-off figures equal d5's
+(runs/signoff-release.rst).
 
 Function
 --------

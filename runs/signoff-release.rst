@@ -1,6 +1,48 @@
 Release runs
 ============
 
+Release 1.6, record run
+-----------------------
+
+Run clean17 was ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8
+SIGNOFF_THREADS=4`` on a clean checkout of commit 544f464, in 113 minutes,
+with at most four sign-offs at a time. The seven levels were built,
+signed off and checked side by side after the base's build. The six
+released layouts equalled their digests (``make check-released``, the
+low-power revision's added from run clean16), and the parity derivative's
+layout was byte for byte that of attempt p5 in the development folder
+(final DEF sha 59d2a9b1..., database 82007ddd...). The record was written
+with a row set for ``dpd_parity``, and the rows of the other levels came
+out unchanged.
+
+::
+
+    PASS released layouts, byte for byte release 1.5's
+    PASS dpd signoff: SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS dpd_metal1 signoff: SIGNOFF PASS dpd_metal1: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_final signoff: SIGNOFF PASS dpd_final: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_fast signoff: SIGNOFF PASS dpd_fast: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_compact signoff: SIGNOFF PASS dpd_compact: 30 passed; not applicable: antenna, levels, faults, record
+    PASS dpd_lp signoff: SIGNOFF PASS dpd_lp: 30 passed; not applicable: antenna, levels, faults, record
+    OPEN dpd_parity signoff: SIGNOFF OPEN dpd_parity (not signed off): 27 passed; open: power, ir, goals;
+         not applicable: antenna, levels, faults, record
+
+The derivative's power, drop and drop goal stand open on their pending
+rows (``tool:``, runs/signoff-parity.rst section Power and drop), and its
+stand-in ``make parity-power`` passed in the same run (118.8 mW, drop
+1.43%). Every own check of the six released levels passed (16, 17, 13,
+14, 18 and 21 of them), and 26 of the derivative's 27: ``parity-equivalence``
+failed, since the project's equivalence script read only the base's macro
+views and the derivative's RTL names ``fakeram7_256x34`` and
+``fakeregfile_32x46``. The script now reads the views that the level
+names (commit e5c75bc), and the check was run again in the same folder:
+the final netlist was proved equivalent to the derivative's RTL, with
+16 boxes compared at their pins. The wrapper proof of the surviving
+mutant (``make prove-parity-gate``, from commit fdb99ec) was run there
+too: proved, and its bad case rejected. The release run, with ``--release``
+on a clean checkout of
+the release commit, has not been made, so release 1.6 is not made yet.
+
 Release 1.5
 -----------
 

@@ -115,3 +115,22 @@ dpd_metal1,setup_slack_ns,0.034736
 dpd_metal1,synth_cells,41279
 dpd_metal1,timed_endpoints,36518
 dpd_metal1,wire_length_um,419366
+dpd_parity,bench_latency_cycles,10
+dpd_parity,bench_passthrough_cycles,2
+dpd_parity,bench_sample_rate_msps,1125
+dpd_parity,bench_workload_from_ns,129982
+dpd_parity,bench_workload_to_ns,132022
+dpd_parity,cell_area_um2,8278.1
+dpd_parity,cell_utilisation_pct,58.509
+dpd_parity,core_area_um2,18681.1
+dpd_parity,die_area_um2,19744.8
+dpd_parity,die_aspect,2
+dpd_parity,excepted_endpoints,356
+dpd_parity,exceptions,18
+dpd_parity,hold_slack_ns,0.007965
+dpd_parity,max_delays_ns,0.8888
+dpd_parity,period_ns,0.8888
+dpd_parity,setup_slack_ns,0.032697
+dpd_parity,synth_cells,44364
+dpd_parity,timed_endpoints,38208
+dpd_parity,wire_length_um,470860
