@@ -1206,9 +1206,12 @@ report, a review or a failing test, given in its commit.
 Status
 ------
 
-Release 1.5 adds the low-power revision ``dpd_lp``, the final revision's
-function with gated memory clocks and its own clock tree on the base's
-floorplan (runs/signoff-lp.rst). The other five levels are those of
+The parity derivative ``dpd_parity`` is built and signed off by run
+clean17 with its power and drop standing in on their pending rows, towards
+release 1.6, which is not made yet (runs/signoff-parity.rst). Release 1.5
+adds the low-power revision ``dpd_lp``, the final revision's function with
+gated memory clocks and its own clock tree on the base's floorplan
+(runs/signoff-lp.rst). The other five levels are those of
 release 1.4, commit cf6a412, rebuilt byte for byte: the base revision
 ``dpd``, the metal revision ``dpd_metal1`` and the final revision
 ``dpd_final`` of release 1.2, the speed grade ``dpd_fast`` of release 1.3

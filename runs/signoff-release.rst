@@ -40,8 +40,8 @@ the final netlist was proved equivalent to the derivative's RTL, with
 16 boxes compared at their pins. The wrapper proof of the surviving
 mutant (``make prove-parity-gate``, from commit fdb99ec) was run there
 too: proved, and its bad case rejected. The release run, with ``--release``
-on a clean checkout of
-the release commit, has not been made, so release 1.6 is not made yet.
+on a clean checkout of the release commit, has not been made, so release
+1.6 is not made yet.
 
 Release 1.5
 -----------
