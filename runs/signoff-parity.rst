@@ -127,6 +127,10 @@ pictures after the tree and the congestion maps of the global route are
      - Chosen. The layout's own drop estimate at the worst parity file fell
        from 18.0 to 4.7 mV, and the stand-in's drop to 1.43% on VDD.
 
+Power and drop were measured for p3 and p5 alone, by the stand-in run (below);
+p1, p2 and p4 were judged by timing, clocks and hold buffers, since their
+changes touch no power beyond the tree's.
+
 Every attempt's global route ended with a few dozen gcell edges one or two
 tracks over, none short of tracks by more, at the code macro pins of lane
 3 as in the low-power revision (124 to 127% of what the router can fill
