@@ -357,7 +357,7 @@ module dpd_top #(
     assign tbl_wr_mask  = idle ? regs_tbl_wr_mask : {64{1'b1}};
     assign cap_addr     = idle ? regs_cap_addr : eng_cap_addr;
 
-    // pairs
+    // pairs; in the cycle that undoes an abort the sequencer names pair 0 and the engine reaches no pair
     for (genvar p = 0; p < 4; p++) begin : g_pair
         logic        engine_pair;
         logic        table_pair;
@@ -371,7 +371,7 @@ module dpd_top #(
         logic        wr_en;
         logic        acc_en;
 
-        assign engine_pair  = !idle && seq_pair == 2'(p);
+        assign engine_pair  = !idle && !restore && seq_pair == 2'(p);
         assign table_pair   = idle && regs_tbl_pair == 2'(p);
         assign capture_pair = idle && regs_cap_pair == 2'(p);
 
