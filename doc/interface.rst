@@ -158,7 +158,9 @@ Resets
 ------
 
 Each reset pin feeds a two-flop synchronizer in its own domain. Every flop
-has a synchronous reset or none.
+has a synchronous reset or none. At every synchronizer of the block, a
+change inside the setup window of its first flop can take one edge more
+than this document gives.
 
 .. list-table::
    :header-rows: 1
@@ -166,15 +168,16 @@ has a synchronous reset or none.
    * - event
      - effect
    * - ``rst_n`` low
-     - 2 to 3 ``clk`` cycles later the clk domain is in reset: the
-       pipeline's valid bits, the sequencer, the capture and engine control,
-       the registers and both coefficient sets are cleared. ``dac_valid``
-       and ``frz_req`` are low, ``dac_code`` is 0x2000 on every pair, and
-       ``pc_valid`` and ``res_valid`` are ignored.
+     - the clk domain's flops take their reset values at the third ``clk``
+       edge after the pin falls: the pipeline's valid bits, the sequencer,
+       the capture and engine control, the registers and both coefficient
+       sets are cleared. ``dac_valid`` and ``frz_req`` are low,
+       ``dac_code`` is 0x2000 on every pair, and ``pc_valid`` and
+       ``res_valid`` are ignored.
    * - ``rst_n`` rises
-     - the clk domain leaves reset 2 to 3 ``clk`` cycles later. A sample
-       whose ``pc_valid`` is sampled in that lag is ignored. The first
-       sample processed is the first one sampled after the lag.
+     - a sample taken at the first or second ``clk`` edge after the pin
+       rises is ignored. From the third edge on, every valid sample is
+       processed.
    * - ``presetn`` low
      - 2 to 3 ``pclk`` cycles later the pclk side is in reset: the APB
        slave, the interrupt status and enable are cleared.
@@ -199,9 +202,10 @@ be asserted together or apart, in any order.
 ``presetn`` alone leaves the clk domain's registers, coefficients and any
 running round as they are. An APB access that was pending when
 ``presetn`` fell either took effect in full or not at all, and its answer
-is never given to a later transfer. ``rst_n`` alone leaves the interrupt
-enable as it is. It ends a running round without an interrupt, and the
-first round after it waits for ``frz_ack`` low before ``frz_req`` rises.
+is never given to a later transfer. ``rst_n`` alone leaves ``IRQ_STATUS``
+and ``IRQ_ENABLE`` as they are. It ends a running round without an
+interrupt, and the first round after it waits for ``frz_ack`` low before
+``frz_req`` rises.
 
 APB transfers
 -------------
@@ -213,10 +217,14 @@ for about five ``pclk`` cycles. Every APB output is driven by a ``pclk``
 register. The answer's data and error flag are held in clk registers that
 have no reset and change only when a new answer is issued.
 
-A register access in the clk domain ends in its fifth access cycle, with
-``apb_pready`` low for four ``pclk`` cycles. ``IRQ_STATUS`` and
-``IRQ_ENABLE`` are pclk registers and end in the first access cycle. A
-``TBL_DATA`` read takes longer, up to ``TBL_LIMIT`` clk cycles more. A
+Every transfer other than one to ``IRQ_STATUS`` or ``IRQ_ENABLE`` crosses
+into the clk domain, including those to unmapped offsets and those that are
+refused. It ends in its fifth access cycle, with ``apb_pready`` low for
+four ``pclk`` cycles. A ``TBL_DATA`` read takes longer, up to
+``TBL_LIMIT`` clk cycles more, and a transfer refused in reset ends at
+once. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are pclk registers and end in the
+first access cycle. These counts hold at the rated clocks, and other clocks
+with a ``pclk`` period of more than four ``clk`` periods can change them. A
 setup phase sampled while a transfer is still pending breaks the APB
 protocol and is ignored.
 
@@ -257,7 +265,8 @@ Register map
 
 Addresses are byte offsets. Reset values are given in hexadecimal.
 "Locked" registers are those that the sequencer uses: they can be written
-only while ``STATUS.STATE`` is IDLE.
+only while ``STATUS.STATE`` is IDLE. Bits outside the listed fields read 0
+and take no write.
 
 .. list-table::
    :header-rows: 1
@@ -387,20 +396,24 @@ shadow set of its pair in CORRELATE only. Offsets of m ≥ ``MEMORY_DEPTH`` and
 every offset not listed are unmapped.
 
 ``CMD`` bits act only with ``apb_pstrb[0]`` high and may be written
-together. ``ABORT`` alone is accepted in every state and ends without
-error. In IDLE and COMMIT it has no effect. ``START`` and ``COMMIT`` end
-with ``apb_pslverr`` and no effect unless the state is IDLE, and a write
-that carries either of them outside IDLE is refused as a whole, including
-an ``ABORT`` in it. In IDLE, ``START`` with ``ABORT`` starts a round, and
-``START`` with ``COMMIT`` commits and then starts.
-``COMMIT`` copies the shadow set of every pair into the active set in one
-cycle. ``CTRL`` can be written in every state. ``LOOP`` cleared during a
-round lets that round finish and stops there. An abort clears ``LOOP``.
+together. A ``CMD`` write with ``apb_pstrb[0]`` low has no effect and ends
+without error in every state. ``ABORT`` alone is accepted in every state
+and ends without error. In IDLE and COMMIT it has no effect. ``START`` and
+``COMMIT`` end with ``apb_pslverr`` and no effect unless the state is IDLE,
+and a write that carries either of them outside IDLE is refused as a whole,
+including an ``ABORT`` in it. In IDLE, ``START`` with ``ABORT`` starts a
+round, and ``START`` with ``COMMIT`` commits and then starts. ``COMMIT``
+copies the shadow set of every pair into the active set in one cycle.
+``CTRL`` can be written in every state. ``LOOP`` cleared during a round
+lets that round finish and stops there. An abort clears ``LOOP``.
 
 ``irq`` is high while any ``IRQ_STATUS`` bit is set together with its
 enable. The status bits are pclk registers, set from events synchronized
-out of the clk domain, and cleared by writing 1. An event and a clearing
-write in the same ``pclk`` cycle leave the bit set.
+out of the clk domain, and cleared by writing 1. An event sets its
+``IRQ_STATUS`` bit at the fourth ``pclk`` edge after the ``clk`` edge that
+raises it, and ``irq`` rises at the same edge when the event is enabled. A
+clearing write acts at the ``pclk`` edge that samples its setup phase, and
+an event that sets the bit at that edge leaves it set.
 
 Sequencer states
 ----------------
@@ -424,7 +437,7 @@ Sequencer states
    * - 2
      - REQUEST
      - 1
-     - ``frz_ack`` is high
+     - the pins sample ``frz_ack`` high
    * - 3
      - CAPTURE
      - 1
@@ -444,22 +457,23 @@ Sequencer states
        ``DONE`` is raised
 
 ``PAIR`` gives the pair that CORRELATE or UPDATE is working on, and reads
-0 in the other states. WAIT counts from its entry: ``frz_req`` rises at
-the edge after the registered ``frz_ack`` has been low for ``GAP`` + 1
-cycles in a row, and a high restarts the count. In REQUEST, cause 2 is
-taken when ``frz_ack`` is still low in the cycle numbered ``ACK_LIMIT``,
-counting the first REQUEST cycle as 0, so an acknowledge seen in that
-cycle is still in time. The round counter is 0 in the first REQUEST cycle,
-and cause 5 is taken in REQUEST to UPDATE when it reaches
-``ROUND_LIMIT``. A COMMIT at that count completes. When causes meet in one
-cycle the lowest number wins, and an abort beats a completion or an
-acknowledge in the same cycle. ``ROUNDS`` increments, the active sets
-change and ``DONE`` is raised at the same edge, the end of COMMIT.
-``LOOP`` is sampled in COMMIT. CAPTURE ends only after the capture units'
-done has been low since its entry, so a completion left from an earlier
-round is never taken. ``CAUSE`` is cleared only by ``rst_n``. After
-COMMIT the state is WAIT when ``LOOP`` is set and IDLE otherwise, and
-``frz_req`` is low from the cycle after COMMIT.
+0 in the other states. The sequencer takes ``frz_ack`` as the pins sampled
+it at the edge that starts each cycle. WAIT counts from its entry:
+``frz_req`` rises at the edge after the registered ``frz_ack`` has been
+low for ``GAP`` + 1 cycles in a row, and a high restarts the count.
+Counting the edge at which ``frz_req`` rises as edge 0, an acknowledge
+that the pins sample at edge ``ACK_LIMIT`` or earlier is in time.
+Otherwise cause 2 is taken and ``frz_req`` falls at edge ``ACK_LIMIT`` + 1.
+The round counter is 0 in the first REQUEST cycle, and cause 5 is taken in
+REQUEST to UPDATE when it reaches ``ROUND_LIMIT``. A COMMIT at that count
+completes. When causes meet in one cycle the lowest number wins, and an
+abort beats a completion or an acknowledge in the same cycle. ``ROUNDS``
+increments, the active sets change and ``DONE`` is raised at the same edge,
+the end of COMMIT. ``LOOP`` is sampled in COMMIT. CAPTURE ends only after
+the capture units' done has been low since its entry, so a completion left
+from an earlier round is never taken. ``CAUSE`` is cleared only by
+``rst_n``. After COMMIT the state is WAIT when ``LOOP`` is set and IDLE
+otherwise, and ``frz_req`` is low from the cycle after COMMIT.
 
 Abort causes: 1 ``ABORT`` written, 2 ``frz_ack`` not high within
 ``ACK_LIMIT`` cycles of ``frz_req`` rising, 3 ``frz_ack`` low in CAPTURE,
@@ -513,13 +527,15 @@ Shared resources
      - the round completes; the abort in IDLE has no effect
 
 A table update waits for each entry at most ``TBL_LIMIT`` cycles. At the
-line's rate of 800 MS/s the lane leaves 13 read cycles free in every 45,
-and a round then takes about 10,000 cycles. At one sample every cycle only
-lane reads of the wanted address remain: random data completes the round
-in about 260,000 cycles, and a lane that reads one address that the
-captured codes do not need makes the round abort with cause 4. An APB
-table read at one sample every cycle likewise ends with ``apb_pslverr``
-unless the lane reads that entry within ``TBL_LIMIT`` cycles.
+line's rate of 800 MS/s the lane leaves 13 read cycles free in every 45.
+From the entry into CAPTURE a round then takes about 9,700 cycles when the
+free cycles are spread evenly, and about 15,600 when they come in one
+block. At one sample every cycle only lane reads of the wanted address
+remain: random data completes the round in about 260,000 cycles, and a
+lane that reads one address that the captured codes do not need makes the
+round abort with cause 4. An APB table read at one sample every cycle
+likewise ends with ``apb_pslverr`` unless the lane reads that entry within
+``TBL_LIMIT`` cycles.
 
 Freeze handshake
 ----------------
@@ -536,7 +552,8 @@ Freeze handshake
    * - ``frz_ack`` rises in WAIT, before ``frz_req``
      - WAIT starts counting again from its fall
    * - ``frz_ack`` late, within ``ACK_LIMIT``
-     - the round starts in the cycle after it is seen high
+     - CAPTURE is entered at the edge after the one at which the pins
+       sample it high
    * - ``frz_ack`` falls during the round
      - abort, cause 3
    * - ``frz_ack`` stays high after ``frz_req`` falls
@@ -702,8 +719,8 @@ whitening taps, and 0x050, 0x054 and 0x060 to 0x0FC stay unmapped.
 ``irq`` is high while any ``IRQ_STATUS`` bit is set together with its
 enable, or while ``IRQ_EN`` is set and any ``PARITY_STATUS`` bit is set.
 The parity term is formed in the clk domain and reaches ``irq`` through a
-synchronizer, so it rises and falls about three ``pclk`` cycles after the
-status changes.
+synchronizer, at the third ``pclk`` edge after the ``clk`` edge that
+follows a change of ``PARITY_STATUS`` or ``IRQ_EN``.
 
 Abort cause 6 is a parity error. It has the lowest priority when causes
 meet in one cycle.

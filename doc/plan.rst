@@ -144,8 +144,11 @@ Capture
 ~~~~~~~
 
 Capture starts with the first valid lane sample after the capture state is
-entered, on all pairs together. Code n (n = 0 to 511) is the word
-{P(n)[13:10], x(n)} of the n-th valid lane sample from then on. Residue
+entered, on all pairs together. In every round, x(0) is the first valid
+sample that the pins take at or after the edge five cycles before the
+first edge, from the rise of ``frz_req`` on, that samples ``frz_ack`` high.
+Code n (n = 0 to 511) is the word {P(n)[13:10], x(n)} of the n-th valid
+lane sample from then on. Residue
 samples are counted from the one that the pins sample 7 cycles after the
 edge that sampled x(0), that one included. The first D valid residue
 samples are dropped, and the next 512 are r(0) to r(511). D is ``DELAY``
