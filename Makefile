@@ -279,3 +279,4 @@ include flow/lp.mk
 include scripts/macro_pins.mk
 include flow/parity.mk
 include eco/parity_proof.mk
+include scripts/abort.mk

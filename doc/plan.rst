@@ -296,6 +296,10 @@ An abort drops ``frz_req``, raises the abort interrupt, and copies the
 active coefficients back into the shadow set, so that neither the active
 set nor a later software commit picks up a value of the aborted round.
 Table entries already written stay, since each is a complete update step.
+An update whose write would land after the cycle that takes the abort is
+dropped, and in the cycle after it the engine reaches no pair's memories,
+so an aborted pair keeps a prefix of its own updates and no other pair's
+table changes.
 
 Structure
 ---------

@@ -92,6 +92,12 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# aborts in UPDATE of pairs 1 to 3 of each kind, with every table held to a prefix of its own updates
+[[extra_bench]]
+top = "dpd_abort_tb"
+files = ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram7_256x32.sv", "tb/dpd_abort_tb.sv"]
+plusargs = ["+test=frz", "+test=abort", "+test=limit"]
+
 [[mutants.keep]]
 module = "dpd_regs"
 reason = "tool: the mutant run flattens the design through the slang reader, which writes the shadow bank's write coefficients[10*index +: 10] as an 80-bit select that starts below bit 0; Verilator evaluates such a partly out-of-range select wrongly and loses every write to coefficients 1 and up, with no mutant on (make verilator-case shows it in a small case); the module passes as written, and make regs-faults, 24 faults planted in it as written and run in the simulator, stands in"
