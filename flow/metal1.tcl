@@ -115,7 +115,9 @@ if {[dict get $need nand2x1] > 1} {
   dict incr need invx2
 }
 
-# the nearest kit with enough free gates, measured from the middle of the cells to rewire
+# gates from the nearest kits, measured from the middle of the cells to rewire, as many kits as the change needs
+# A kit holds two gates of each kind, and a change with more than two registers fed without an inverter needs
+# more NAND2 and INV gates than that.
 set xs {}
 set ys {}
 foreach iterm $endpoints {
@@ -125,32 +127,37 @@ foreach iterm $endpoints {
 }
 set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
 set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-set chosen ""
+set by_distance {}
 foreach kit [dict keys $kits] {
-  set enough 1
+  set box [[lindex [lindex [dict get $kits $kit] 0] 0] getBBox]
+  lappend by_distance [list $kit [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]
+}
+foreach type [dict keys $need] {
+  set pool($type) {}
+}
+set chosen {}
+foreach entry [lsort -integer -index 1 $by_distance] {
+  lassign $entry kit distance
+  set taken 0
   dict for {type count} $need {
-    if {[llength [free_gates $kit $type]] < $count} {
-      set enough 0
+    set missing [expr {$count - [llength $pool($type)]}]
+    set free [free_gates $kit $type]
+    if {$missing > 0 && [llength $free]} {
+      lappend pool($type) {*}[lrange $free 0 [expr {$missing - 1}]]
+      set taken 1
     }
   }
-  if {!$enough} {
-    continue
-  }
-  set box [[lindex [lindex [dict get $kits $kit] 0] 0] getBBox]
-  set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-  if {$chosen eq "" || $distance < $best} {
-    set chosen $kit
-    set best $distance
+  if {$taken} {
+    lappend chosen $kit
+    puts "metal1: kit $kit, [format %.1f [microns $distance]] um from the cells to rewire"
   }
 }
-if {$chosen eq ""} {
-  error "metal1: no spare kit has $need free"
+dict for {type count} $need {
+  if {[llength $pool($type)] < $count} {
+    error "metal1: the spare kits have fewer than $need free"
+  }
 }
-puts "metal1: kit $chosen, [format %.1f [microns $best]] um from the cells to rewire"
 
-foreach type [dict keys $need] {
-  set pool($type) [free_gates $chosen $type]
-}
 proc take {type} {
   global pool used
   set inst [lindex $pool($type) 0]
@@ -197,7 +204,9 @@ foreach type {invx2 nand2x1 nor2x1} {
     $inst setDoNotTouch 0
   }
 }
-[dict get $tie $chosen] setDoNotTouch 0
+foreach kit $chosen {
+  [dict get $tie $kit] setDoNotTouch 0
+}
 
 # CAUSE clears at the end of COMMIT: each register's D takes the old value gated by the COMMIT complement
 foreach cause $metal1_causes {
@@ -251,7 +260,9 @@ foreach type [dict keys $need] {
     $inst setDoNotTouch 1
   }
 }
-[dict get $tie $chosen] setDoNotTouch 1
+foreach kit $chosen {
+  [dict get $tie $kit] setDoNotTouch 1
+}
 
 set record [open $report_dir/metal1_spares.txt w]
 foreach inst $used {

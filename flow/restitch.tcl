@@ -8,12 +8,13 @@ proc scan_flop {inst} {
   return [expr {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]}]
 }
 
-# the scan flop whose output reaches a net, through buffers that repair put on it
+# the scan flop whose output reaches a net, through buffers and inverter pairs that repair put on it
 proc scan_source {net} {
+  set inverted 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
+        return [expr {$inverted ? "" : [list port [$bterm getName]]}]
       }
     }
     set driver [$net getFirstOutput]
@@ -22,9 +23,12 @@ proc scan_source {net} {
     }
     set inst [$driver getInst]
     if {[scan_flop $inst]} {
-      return [list flop [$inst getName]]
+      return [expr {$inverted ? "" : [list flop [$inst getName]]}]
     }
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]
