@@ -22,7 +22,7 @@ COMPACT_NETLIST = $(COMPACT_PNR_DIR)/final.v
 #   registers lie within 36 ps, repairs with a margin on slew, and mends what is left by faster threshold
 #   voltages in place; the pads' delays at SS are those that the route stage measured
 #   (build/compact/pnr/reports/8_route_branches.txt).
-COMPACT_LAYOUT_SETTINGS = CORE_WIDTH=183.6 CORE_HEIGHT=88.56 ENGINE_GROWTH=0 \
+COMPACT_LAYOUT_SETTINGS = CORE_WIDTH=183.6 CORE_HEIGHT=88.56 ENGINE_GROWTH=0 FLOORPLAN_AREAS=flow/floorplan_areas_compact.tcl \
   SCRIPT_1_floorplan=flow/floorplan_compact.tcl MACRO_PIN_ROOM=4 SCRIPT_2_grid=flow/grid_compact.tcl \
   SCRIPT_4_place=flow/place_compact.tcl SCRIPT_6_detail=flow/detail_compact.tcl \
   SCRIPT_7_cts=flow/cts_fast.tcl CTS_ROOT_DISTANCE=20 ROUTE_SLACK_FLOOR=-60 \

@@ -23,6 +23,8 @@ export CORE_STEP_Y = 2.16
 # the frozen RTL keeps unchanged): 6,537 um2 of cells and 5,409 um2 of keep-outs give 18,482 um2
 export CORE_WIDTH ?= 196.56
 export CORE_HEIGHT ?= 95.04
+# the region areas that set the columns, macros and pins, frozen with the released netlist of release 1.5
+export FLOORPLAN_AREAS ?= flow/floorplan_areas.tcl
 export MACRO_HALO = 2
 # least gap between the two capture macros of a pair, the 72 nm that wide M4 needs: the 10 nm left by
 # rounding to a site gave the router 16 spacing markers between their obstructions, and 64 nm left 4 on M4

@@ -57,6 +57,21 @@ foreach inst [$block getInsts] {
   set region [cone_label $inst]
   set area($region) [expr {$area($region) + $cell}]
 }
+
+# the areas that set the columns, written for a later netlist to take
+set channel [open $report_dir/floorplan_areas.tcl w]
+foreach name [lsort [array names area]] {
+  puts $channel "set area($name) [format %.17g $area($name)]"
+}
+puts $channel "set cell_area [format %.17g $cell_area]"
+close $channel
+
+# The areas of the released netlist are frozen with the outline, so that a later netlist keeps the columns,
+# the macros and the pins.
+if {[info exists ::env(FLOORPLAN_AREAS)] && $::env(FLOORPLAN_AREAS) ne ""} {
+  source $::env(FLOORPLAN_AREAS)
+  puts "region areas frozen: $::env(FLOORPLAN_AREAS), cells [format %.3f $cell_area] um2"
+}
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set pair_area($pair) $area(pair$pair)
 }
