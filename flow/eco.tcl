@@ -87,13 +87,24 @@ if {$misses} {
   puts "eco: $touched cells new, resized or moved, [dict size $changed] nets routed again"
   global_route -end_incremental
 
-  detailed_route \
-    -output_drc $report_dir/9_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -verbose 1
-  puts "detailed route: [count_markers $report_dir/9_eco_drc.rpt] violations"
+  # The router can end a call on a crowded patch with markers left, and goes on from them when called again.
+  set calls [expr {[info exists ::env(ECO_ROUTE_CALLS)] ? $::env(ECO_ROUTE_CALLS) : 3}]
+  for {set call 1} {$call <= $calls} {incr call} {
+    detailed_route \
+      -output_drc $report_dir/9_eco_drc.rpt \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -verbose 1
+    set markers [count_markers $report_dir/9_eco_drc.rpt]
+    puts "detailed route: $markers violations after call $call"
+    if {!$markers} {
+      break
+    }
+  }
+  if {$markers} {
+    error "eco: $markers router markers left"
+  }
   check_antennas -report_file $report_dir/9_eco_antennas.rpt
   save_checkpoint 9_eco
 
