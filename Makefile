@@ -222,11 +222,11 @@ signoff:
 	  if $(MAKE) --no-print-directory $(SIGNOFF_BUILD) $(CELL_MODELS) > $(SIGNOFF_LOGS)/base_build.log 2>&1; then \
 	    echo "PASS base build" > $(SIGNOFF_LOGS)/summary_build.txt; \
 	    $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-out-,$(SIGNOFF_LEVELS)); \
-	    echo "=== released layouts" > $(SIGNOFF_LOGS)/released.out; \
+	    echo "=== layouts" > $(SIGNOFF_LOGS)/released.out; \
 	    if $(MAKE) --no-print-directory check-released check-released-bad >> $(SIGNOFF_LOGS)/released.out 2>&1; then \
-	      echo "PASS released layouts, byte for byte release 1.5's" >> $(SIGNOFF_LOGS)/summary_build.txt; \
+	      echo "PASS layouts, byte for byte run r2's" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    else \
-	      echo "FAIL released layouts, see $(SIGNOFF_LOGS)/released.out" >> $(SIGNOFF_LOGS)/summary_build.txt; \
+	      echo "FAIL layouts, see $(SIGNOFF_LOGS)/released.out" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    fi; \
 	  else \
 	    tail -n 30 $(SIGNOFF_LOGS)/base_build.log; \
