@@ -69,8 +69,10 @@ metal1-compare-def-bad:
 	    echo "moved cell not found (exit $$status)"; exit 1; \
 	  fi
 
-# spare cells that the change takes, counted from the netlist: two INV, two NAND2 and two NOR2
-METAL1_SPARES_USED = 6
+# spare cells that the change takes, counted from the netlist: seven of one kit, an INV function for the
+# COMMIT complement, for the three CAUSE registers an AO22 and two NAND2 functions with an INV each, and a
+# NAND2 function for the ID bit (flow/metal1.tcl)
+METAL1_SPARES_USED = 7
 .PHONY: metal1-spares metal1-spares-bad
 metal1-spares:
 	python3 scripts/spare_usage.py $(METAL1_NETLIST) $(METAL1_SPARES_USED)

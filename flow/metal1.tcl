@@ -100,24 +100,83 @@ proc free_gates {kit type} {
   return $free
 }
 
-# gates needed: NOR2 for a register fed by an inverter, NAND2 and INV for one that is not, an INV for the
-# COMMIT register's complement, and a NAND2 for the ID bit
-set need [dict create invx2 0 nand2x1 1 nor2x1 0]
-foreach cause $metal1_causes {
-  if {[lindex $cause 2] eq ""} {
-    dict incr need nand2x1
-    dict incr need invx2
-  } else {
-    dict incr need nor2x1
+# Functions that the change needs: for each CAUSE register fed without an inverter an AND2 of its old data
+# and the COMMIT complement, with one INV for that complement; for one fed by an inverter a NOR2 of that
+# inverter's input and COMMIT; and a NAND2 for the ID bit. The complement is not taken from the COMMIT
+# register's QN, whose net runs on M6 and M7 and would be routed again whole with a new pin. A kit gate makes a function with its other inputs
+# left on the kit's tie: an AND2 from AO22 (B1 and B2 low) or from a NAND2 and an INV, a NAND2 from NAND2 or
+# OAI21 (A2 low), an INV from INV or NOR2 (B low). Each maker lists the cell and its pins in the order of
+# the function's inputs.
+set makers [dict create \
+  inv {invx2 {A} nor2x1 {A}} \
+  nand {nand2x1 {A B} oai21x1 {A1 B}} \
+  nor {nor2x1 {A B}} \
+  and {ao22x1 {A1 A2}}]
+proc pop_gate {free_name choices} {
+  upvar $free_name free
+  foreach {type pins} $choices {
+    if {[llength $free($type)]} {
+      set inst [lindex $free($type) 0]
+      set free($type) [lrange $free($type) 1 end]
+      return [list $inst $pins]
+    }
   }
+  return ""
 }
-if {[dict get $need nand2x1] > 1} {
-  dict incr need invx2
+# the kit's gates for every function, or nothing where the kit cannot make them all
+proc plan_kit {kit} {
+  global metal1_causes makers
+  foreach type {invx2 nand2x1 nor2x1 oai21x1 ao22x1} {
+    set free($type) [free_gates $kit $type]
+  }
+  set plan [dict create]
+  foreach cause $metal1_causes {
+    lassign $cause name data source driver
+    if {$source ne ""} {
+      set gate [pop_gate free [dict get $makers nor]]
+      if {$gate eq ""} {
+        return ""
+      }
+      dict set plan $name [list nor $gate]
+    }
+  }
+  set gate [pop_gate free [dict get $makers nand]]
+  if {$gate eq ""} {
+    return ""
+  }
+  dict set plan id [list nand $gate]
+  set complement 0
+  foreach cause $metal1_causes {
+    lassign $cause name data source driver
+    if {$source ne ""} {
+      continue
+    }
+    set complement 1
+    set gate [pop_gate free [dict get $makers and]]
+    if {$gate ne ""} {
+      dict set plan $name [list and $gate]
+      continue
+    }
+    set first [pop_gate free [dict get $makers nand]]
+    set second [pop_gate free [dict get $makers inv]]
+    if {$first eq "" || $second eq ""} {
+      return ""
+    }
+    dict set plan $name [list nand_inv $first $second]
+  }
+  if {$complement} {
+    set gate [pop_gate free [dict get $makers inv]]
+    if {$gate eq ""} {
+      return ""
+    }
+    dict set plan commit_low [list inv $gate]
+  }
+  return $plan
 }
 
-# gates from the nearest kits, measured from the middle of the cells to rewire, as many kits as the change needs
-# A kit holds two gates of each kind, and a change with more than two registers fed without an inverter needs
-# more NAND2 and INV gates than that.
+# All gates come from the nearest kit that can make every function, measured from the middle of the cells to
+# rewire, so that the change's nets stay short. With gates of two kits, 12 um apart up the east strip, the
+# router took M6 and M7 for three of them (run clean18), where the masks from V5 up are the base's.
 set xs {}
 set ys {}
 foreach iterm $endpoints {
@@ -132,38 +191,21 @@ foreach kit [dict keys $kits] {
   set box [[lindex [lindex [dict get $kits $kit] 0] 0] getBBox]
   lappend by_distance [list $kit [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]
 }
-foreach type [dict keys $need] {
-  set pool($type) {}
-}
-set chosen {}
+set plan ""
 foreach entry [lsort -integer -index 1 $by_distance] {
   lassign $entry kit distance
-  set taken 0
-  dict for {type count} $need {
-    set missing [expr {$count - [llength $pool($type)]}]
-    set free [free_gates $kit $type]
-    if {$missing > 0 && [llength $free]} {
-      lappend pool($type) {*}[lrange $free 0 [expr {$missing - 1}]]
-      set taken 1
-    }
-  }
-  if {$taken} {
-    lappend chosen $kit
+  set plan [plan_kit $kit]
+  if {$plan ne ""} {
+    set chosen $kit
     puts "metal1: kit $kit, [format %.1f [microns $distance]] um from the cells to rewire"
+    break
   }
 }
-dict for {type count} $need {
-  if {[llength $pool($type)] < $count} {
-    error "metal1: the spare kits have fewer than $need free"
-  }
+if {$plan eq ""} {
+  error "metal1: no spare kit can make the change's functions alone"
 }
-
-proc take {type} {
-  global pool used
-  set inst [lindex $pool($type) 0]
-  set pool($type) [lrange $pool($type) 1 end]
-  lappend used $inst
-  return $inst
+dict for {key entry} $plan {
+  puts "metal1: [lindex $entry 0] for $key: [join [lmap gate [lrange $entry 1 end] {[lindex $gate 0] getName}] {, }]"
 }
 
 # every net whose pins change is routed again
@@ -172,10 +214,13 @@ proc touch {net} {
   global changed
   dict set changed $net 1
 }
+set cut {}
 proc detach {iterm} {
+  global cut
   set net [$iterm getNet]
   if {$net ne "NULL"} {
     touch $net
+    dict set cut $net 1
     $iterm disconnect
   }
 }
@@ -198,17 +243,32 @@ global_route -start_incremental
 # the gates leave the kit's tie, and lose the protection that kept repair off them
 set used {}
 set commit [find_net $metal1_commit_high]
-set commit_low ""
-foreach type {invx2 nand2x1 nor2x1} {
-  foreach inst $pool($type) {
-    $inst setDoNotTouch 0
+dict for {key entry} $plan {
+  foreach gate [lrange $entry 1 end] {
+    [lindex $gate 0] setDoNotTouch 0
   }
 }
-foreach kit $chosen {
-  [dict get $tie $kit] setDoNotTouch 0
+[dict get $tie $chosen] setDoNotTouch 0
+
+# a gate of the plan takes its inputs on its function's pins and drives the output net
+proc wire_gate {gate inputs output} {
+  global used
+  lassign $gate inst pins
+  foreach pin $pins net $inputs {
+    attach [pin_of $inst $pin] $net
+  }
+  attach [pin_of $inst Y] $output
+  lappend used $inst
+}
+proc cause_net {name suffix} {
+  return [new_net metal1_[string map {. _ [ _ ] ""} [lindex [split $name \$] 0]]_$suffix]
 }
 
 # CAUSE clears at the end of COMMIT: each register's D takes the old value gated by the COMMIT complement
+if {[dict exists $plan commit_low]} {
+  set commit_low [new_net metal1_commit_low]
+  wire_gate [lindex [dict get $plan commit_low] 1] [list $commit] $commit_low
+}
 foreach cause $metal1_causes {
   lassign $cause name data source driver
   set data_net [find_net $data]
@@ -217,28 +277,23 @@ foreach cause $metal1_causes {
     error "metal1: $driver does not drive $data"
   }
   detach $driver_pin
-  if {$source ne ""} {
-    set gate [take nor2x1]
-    attach [pin_of $gate A] [find_net $source]
-    attach [pin_of $gate B] $commit
-    attach [pin_of $gate Y] $data_net
-  } else {
-    if {$commit_low eq ""} {
-      set inverter [take invx2]
-      set commit_low [new_net metal1_commit_low]
-      attach [pin_of $inverter A] $commit
-      attach [pin_of $inverter Y] $commit_low
+  set entry [dict get $plan $name]
+  switch [lindex $entry 0] {
+    nor {
+      wire_gate [lindex $entry 1] [list [find_net $source] $commit] $data_net
     }
-    set raw [new_net metal1_[string map {. _ [ _ ] ""} [lindex [split $name \$] 0]]_next]
-    set inverted [new_net [$raw getName]_low]
-    attach $driver_pin $raw
-    set gate [take nand2x1]
-    attach [pin_of $gate A] $raw
-    attach [pin_of $gate B] $commit_low
-    attach [pin_of $gate Y] $inverted
-    set inverter [take invx2]
-    attach [pin_of $inverter A] $inverted
-    attach [pin_of $inverter Y] $data_net
+    and {
+      set raw [cause_net $name next]
+      attach $driver_pin $raw
+      wire_gate [lindex $entry 1] [list $raw $commit_low] $data_net
+    }
+    nand_inv {
+      set raw [cause_net $name next]
+      set inverted [new_net [$raw getName]_low]
+      attach $driver_pin $raw
+      wire_gate [lindex $entry 1] [list $raw $commit_low] $inverted
+      wire_gate [lindex $entry 2] [list $inverted] $data_net
+    }
   }
 }
 
@@ -249,20 +304,10 @@ if {[$read_driver getNet] ne $read_net} {
   error "metal1: $metal1_read_driver does not drive $metal1_read_data"
 }
 detach $read_driver
-set gate [take nand2x1]
-attach [pin_of $gate A] [find_net $metal1_read_low]
-attach [pin_of $gate B] [find_net $metal1_not_id]
-attach [pin_of $gate Y] $read_net
+wire_gate [lindex [dict get $plan id] 1] [list [find_net $metal1_read_low] [find_net $metal1_not_id]] $read_net
 
-# gates of the kit that stay unused keep their tie and protection
-foreach type [dict keys $need] {
-  foreach inst $pool($type) {
-    $inst setDoNotTouch 1
-  }
-}
-foreach kit $chosen {
-  [dict get $tie $kit] setDoNotTouch 1
-}
+# the kit's gates that stay unused keep their tie and protection
+[dict get $tie $chosen] setDoNotTouch 1
 
 set record [open $report_dir/metal1_spares.txt w]
 foreach inst $used {
@@ -273,10 +318,12 @@ foreach inst $used {
 }
 close $record
 
-# the touched nets' wires go, and only they are routed again, on the lowest layers
+# Only the touched nets are routed again. A net that lost a pin loses its wires; one that only gained a pin
+# keeps them for the router to start from. Routed anew from its driver 19 um away, the ID bit's input took
+# M6 and M7 over the east strip's full M2 and M4.
 set record [open $report_dir/metal1_nets.txt w]
 foreach net [dict keys $changed] {
-  if {[$net getWire] ne "NULL"} {
+  if {[dict exists $cut $net] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   puts $record [$net getName]
@@ -285,10 +332,14 @@ close $record
 puts "metal1: [llength $used] spare gates used, [dict size $changed] nets routed again"
 global_route -end_incremental
 
+# The change's nets are routed first, without timing, so that they keep to their guides' layers where they
+# can; routed by slack, the ID bit's output took M6 and M7.
 detailed_route \
   -output_drc $report_dir/metal1_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -first_nets [lmap net [dict keys $changed] {$net getName}] \
+  -no_timing \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 set markers [count_markers $report_dir/metal1_drc.rpt]

@@ -37,11 +37,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the nets whose pins the ECO changes: 3 CAUSE data nets, 2 nets into their NOR gates, the COMMIT net, 3 new
-# nets of CAUSE bit 0, the ID bit's data net and its 2 inputs, and the kit's tie (runs/signoff-metal1.rst)
+# the nets whose pins the ECO changes: 3 CAUSE data nets, the COMMIT net and its new complement, 5 new nets
+# of the CAUSE registers (1 before the AO22, 2 before each NAND2 and INV pair), the ID bit's data net and its
+# 2 inputs, and the kit's tie (runs/signoff-abort.rst)
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 14
 
 [[goal]]
 figure = "ir_drop_pct"
