@@ -96,31 +96,44 @@ clean16 repeated it with ``--release`` on commit b76b8aa, release 1.5
 those of release 1.4, byte for byte. The low-power revision and its views
 are new.
 
-The parity derivative was built, signed off and checked with the other six
-by run clean17, from a clean checkout of commit 544f464 with
-``--record`` (SIGNOFF OPEN, with power and drop standing in on their
-pending rows); its views are those of that run. Release 1.6 is not made
-yet.
+Every level was laid out again with the abort mend (commit 9d93d9a) and
+built, signed off and checked by run clean18, from a clean checkout of
+commit 786c02b with ``--record``; the views are those of that run, but
+for the metal revision's, which run clean18b made again with its ECO of
+commit a9e9ba8 (runs/signoff-abort.rst). The floorplan keeps release 1.5's columns, macros and pins, so the LEF and
+pin order file of every level are byte for byte those of release 1.5,
+and the parity derivative's equal them too. The Liberty views and the
+scan-chain files are new. When the top takes the new layouts it reads the
+new netlists, GDS, parasitics and Liberty, and runs its flat timing, DRC
+and LVS again; its floorplan, pins and power grid stay as they are.
+Release 1.6 is not made yet. The figures in the sections below name the
+run that made them; a figure of a run before clean18 is of release 1.5's
+layouts and was not measured again on the new ones, and the README's
+Targets table holds each level's sign-off figures of run clean18.
 
 Metal revision in place of the base
 -----------------------------------
 
-The metal revision's layout is the base's routed database with six spare
-gates of one kit in the east strip rewired and 13 nets routed again
-(runs/signoff-metal1.rst). Cells, fill, the clock tree, pins and every
-layer from V5 up are the base's, so only the masks M1 to M5 and V1 to V4
-change. Its LEF, pin order and scan-chain file equal the base's byte for
-byte, since no pin, cell or chain moved. Its timing models differ from
-the base's by at most 0.03 ps, from the coupling of the new wires near
-the port paths, so its insertion delays are the base's.
+The metal revision's layout is the base's routed database with seven spare
+gates of kit ``spare_east_420`` in the east strip rewired and 14 nets routed
+again (runs/signoff-metal1.rst, and runs/signoff-abort.rst for the present
+ECO). Cells, fill, the clock tree and pins are the base's. The masks M1 to
+M5 and V1 to V4 change, and so do V5 and M6 for one net, COMMIT's new
+branch, which has two vias on V5 and a 5.2 µm wire on M6 where M2 and M4
+are full; every layer from V6 up is the base's. That is open against the
+revision's own bound of V4 (signoff/pending). Its LEF, pin order and
+scan-chain file equal the base's byte for byte, since no pin, cell or chain
+moved. Its timing models are made from its own extraction, with the
+base's clock tree.
 
 When the top takes the metal revision in place of the base, it reads the
 new netlist, GDS and parasitics, and runs its flat timing, DRC and LVS
 again. Its clock tree, floorplan and power grid stay as they are.
 Software sees ``ID`` revision 0x11, and ``STATUS.CAUSE`` reads 0 after a
 round completes (Maladin-DPD interface, section Metal revision). The
-integration notes' spare-cell list loses six gates of kit
-``spare_east_420``.
+integration notes' spare-cell list loses seven gates of kit
+``spare_east_420``: both INV, both NAND2, one NOR2, the OAI21 and the AO22,
+with the inputs that the change does not use still on the kit's tie.
 
 Speed grade in place of the base
 --------------------------------
@@ -142,13 +155,13 @@ When the top takes the grade in place of the base, it changes:
   8 ps of hold uncertainty, and crossings between ``clk`` and ``pclk``
   bounded by 800 ps.
 - Its clock tree to the grade's models. At a 20 ps edge the grade's
-  ``clk`` registers lie 293 to 340 ps after the pin at SS, 218 to 246 ps
-  at TT and 175 to 202 ps at FF, against the base's 319 to 359, 238 to
-  268 and 190 to 217 ps, so the grade is clocked 19 to 26 ps earlier at
-  SS, 20 to 22 ps at TT and 15 ps at FF. Its ``pclk`` registers lie 107
-  to 115, 81 to 89 and 66 to 73 ps after the pin, within 1 ps of the
-  base's. Sign-off's mean ``clk`` insertion, with a ``BUFx2`` on the pin,
-  is 319, 235 and 187 ps at SS, TT and FF.
+  ``clk`` registers lie 296 to 337 ps after the pin at SS, 220 to 244 ps
+  at TT and 170 to 197 ps at FF, against the base's 336 to 380, 248 to
+  275 and 194 to 224 ps, so the grade is clocked 40 to 43 ps earlier at
+  SS, 28 to 31 ps at TT and 24 to 27 ps at FF. Its ``pclk`` registers lie
+  110 to 122, 86 to 94 and 71 to 78 ps after the pin, 3 to 5 ps earlier
+  than the base's. Sign-off's mean ``clk`` insertion, with a ``BUFx2`` on
+  the pin, is 321, 235 and 187 ps at SS, TT and FF (run clean18).
 - Its interface timing to the grade's models. The port budgets are the
   base's in ps, so the top's paths outside the block keep their delays,
   and the block's side of each port path takes the shorter period. The
@@ -189,12 +202,12 @@ the base, it changes:
   north and south edges as wires, so the top keeps its own M5 off the
   block's boundary there.
 - The insertion delays. At a 20 ps edge the derivative's ``clk``
-  registers lie 325 to 379 ps after the pin at SS, 238 to 283 ps at TT and
-  187 to 227 ps at FF, against the base's 319 to 359, 238 to 268 and 190 to
-  217 ps; its ``pclk`` registers lie 106 to 115, 80 to 89 and 65 to 73 ps
-  after the pin, within 2 ps of the base's. Sign-off's mean ``clk``
-  insertion with a ``BUFx2`` on the pin is 345, 250 and 196 ps at SS, TT
-  and FF.
+  registers lie 354 to 409 ps after the pin at SS, 260 to 296 ps at TT and
+  201 to 242 ps at FF, against the base's 336 to 380, 248 to 275 and 194 to
+  224 ps; its ``pclk`` registers lie 108 to 117, 82 to 90 and 66 to 74 ps
+  after the pin, 7 to 10 ps earlier than the base's. Sign-off's mean
+  ``clk`` insertion with a ``BUFx2`` on the pin is 380, 277 and 218 ps at
+  SS, TT and FF (run clean18).
 - The power per area. At the sustained workload sign-off gives 123.0
   mW with the SRAMs counted twice, and 72.1 mW with the
   specification's SRAM estimates (estimate), about the base's power in
@@ -218,30 +231,28 @@ supply grid (runs/signoff-lp.rst). Its views are built by ``make
 lp-views`` and kept under ``views/dpd_lp``. The top takes it in the final
 revision's place unchanged and gains:
 
-- The power. At the sustained workload sign-off gives 90.4 mW, with the
-  SRAMs counted twice, against the final revision's 123.8 mW, and 72.7 mW
-  with the specification's SRAM estimates against 73.1 mW (estimates,
-  run clean15). The memories' view power falls from 50.7 to 17.7 mW,
+- The power. At the sustained workload sign-off gives 90.3 mW, with the
+  SRAMs counted twice, against the final revision's 124.4 mW, and 72.7 mW
+  with the specification's SRAM estimates against 73.6 mW (estimates,
+  run clean18). The memories' view power falls from 50.8 to 17.6 mW,
   since their clocks now run only with their enables; the
   specification's estimates do not follow the clocks, so the top's
-  budget gains 0.4 mW. The standard cells draw 26.3, 32.7 and 42.7 mW at
-  SS, TT and FF (the final revision's 26.5, 33.1 and 43.1 mW, ``make
-  power-corners``). Per area that is 3.68 W/mm² with the estimates
-  (3.70 for the final revision) and 4.58 W/mm² by sign-off's figure
-  (6.27). Over the whole workload run sign-off gives 62.1 mW against
-  98.4 mW, and 48.1 mW against 48.3 mW with the estimates. The static
-  drop falls to 0.93% on the worst rail.
-- The insertion delays. The ``clk`` root buffer lies 3.1 µm from its port
-  (the final revision's 35.3 µm). At a 20 ps edge the ``clk`` registers
-  lie 305 to 356 ps after the pin at SS, 226 to 261 ps at TT and 177 to
-  212 ps at FF, against the final revision's 310 to 350, 225 to 259 and
-  175 to 208 ps, so the top balances its tree again with these models. The
-  ``pclk`` registers lie 110 to 124, 84 to 93 and 69 to 77 ps after the
-  pin, 32 to 40, 24 to 27 and 20 to 22 ps later than the final
-  revision's, since the ``pclk`` root also moved to its port and the tree
-  now starts there. Sign-off's mean ``clk`` insertion with a ``BUFx2`` on
-  the pin is 331, 242 and 192 ps at SS, TT and FF, against the final
-  revision's 357, 257 and 200 ps.
+  budget gains 0.9 mW. In release 1.5's layouts (run clean15, not
+  measured again) the standard cells drew 26.3, 32.7 and 42.7 mW at SS,
+  TT and FF (the final revision's 26.5, 33.1 and 43.1 mW, ``make
+  power-corners``), 3.68 W/mm² with the estimates (3.70 for the final
+  revision), and over the whole workload run sign-off gave 62.1 mW
+  against 98.4 mW. The static drop falls to 0.92% on the worst rail (run
+  clean18).
+- The insertion delays. The ``clk`` root buffer lies 3.4 µm from its port
+  (the final revision's 2.0 µm, run clean18). At a 20 ps edge the ``clk``
+  registers lie 316 to 374 ps after the pin at SS, 236 to 272 ps at TT and
+  183 to 224 ps at FF, against the final revision's 328 to 385, 245 to 281
+  and 195 to 229 ps, so the top balances its tree again with these models.
+  The ``pclk`` registers lie 107 to 116, 82 to 89 and 67 to 73 ps after
+  the pin, 1 to 3 ps earlier than the final revision's. Sign-off's mean
+  ``clk`` insertion with a ``BUFx2`` on the pin is 344, 252 and 201 ps at
+  SS, TT and FF, against the final revision's 358, 264 and 210 ps.
 - The memories' clocks. Each capture RAM's clock passes a clock gate that
   follows the RAM's enable, and each table's write clock one that follows
   its write enable. The gates' test pins take ``scan_en``, so the macros
@@ -308,21 +319,23 @@ and gains or changes:
   macro of each pair 9.018 µm east of its code macro. The pass-through
   fence stands 3.24 µm east of the base's, still under its pins.
 - The power. With the specification's estimates (3 mW a capture macro,
-  4 mW a table and a parity file) the block draws 88.3 mW at the
+  4 mW a table and a parity file) the block draws 88.5 mW at the
   sustained workload, against the low-power revision's 72.7 mW, and
-  sign-off's figure, which counts the SRAMs twice, is 118.8 mW
-  (estimates, the stand-in run of ``make parity-power`` in run clean17). The standard cells
-  draw 25.8, 32.4 and 42.1 mW at SS, TT and FF (the low-power
-  revision's 26.3, 32.7 and 42.7 mW, ``make parity-power-corners``). The
-  static drop is 1.43% on VDD and 1.29% on VSS, worst at the parity
-  files.
+  sign-off's figure, which counts the SRAMs twice, is 119.0 mW
+  (estimates, the stand-in run of ``make parity-power`` in run clean18).
+  On its first layout the standard cells drew 25.8, 32.4 and 42.1 mW at
+  SS, TT and FF (the low-power revision's 26.3, 32.7 and 42.7 mW, ``make
+  parity-power-corners``, run clean17); that was not measured again. The
+  static drop is 1.43% on VDD and 1.28% on VSS, worst at the parity
+  files (run clean18).
 - The insertion delays. On the extracted layout (``make
-  parity-clock-report``) the ``clk`` registers lie 302 to 333 ps after
-  the pin at SS, 219 to 239 ps at TT and 167 to 190 ps at FF, against the
-  low-power revision's 308 to 347, 225 to 248 and 173 to 200 ps by the
-  same report, and the ``pclk`` registers 109 to 117, 80 to 85 and 64 to
-  67 ps against 115 to 124, 85 to 91 and 68 to 73 ps. The top balances its
-  tree again with the derivative's models.
+  parity-clock-report``, run clean18) the ``clk`` registers lie 344 to
+  371 ps after the pin at SS, 245 to 267 ps at TT and 187 to 210 ps at FF,
+  against the low-power revision's 320 to 361, 233 to 256 and 179 to 208
+  ps by the same report, and the ``pclk`` registers 117 to 120, 86 to 88
+  and 67 to 70 ps against 111 to 115, 83 to 86 and 66 to 69 ps. The mean
+  at SS, 355.5 ps, and sign-off's, 361 ps, miss the derivative's bar of
+  348 ps. The top balances its tree again with the derivative's models.
 
 The LEF and the pin order file equal the low-power revision's byte for
 byte, since the abstract covers the whole die and the pins are the base's.
@@ -353,44 +366,44 @@ the end of its clock tree path. At a 20 ps edge on the clock pin:
      - ``dpd_final``
    * - ``clk``
      - SS
-     - 319 to 359 ps
-     - 310 to 350 ps
+     - 336 to 380 ps
+     - 328 to 385 ps
    * - ``clk``
      - TT
-     - 238 to 268 ps
-     - 225 to 259 ps
+     - 248 to 275 ps
+     - 245 to 281 ps
    * - ``clk``
      - FF
-     - 190 to 217 ps
-     - 175 to 208 ps
+     - 194 to 224 ps
+     - 195 to 229 ps
    * - ``pclk``
      - SS
-     - 106 to 114 ps
-     - 78 to 84 ps
+     - 115 to 127 ps
+     - 110 to 118 ps
    * - ``pclk``
      - TT
-     - 80 to 88 ps
-     - 60 to 66 ps
+     - 90 to 98 ps
+     - 84 to 91 ps
    * - ``pclk``
      - FF
-     - 65 to 73 ps
-     - 49 to 55 ps
+     - 74 to 81 ps
+     - 68 to 75 ps
 
-Sign-off reads more, because its constraints drive each clock port from
-a ``BUFx2``: the mean ``clk`` insertion delay at SS, TT and FF is 407,
-291 and 226 ps in the base and the metal revision and 357, 257 and 200
-ps in the final revision, and ``pclk``'s is 113, 84 and 68 ps and 106,
-76 and 60 ps (run clean9). The base's ``clk`` root buffer lies 104 µm
-from its port, so its ``clk`` pin carries 16.4 fF, and a weak driver
-loses much of its delay there (runs/clock-trees.rst, which compares the
-trees of release 1.1).
+Sign-off's constraints drive each clock port from a ``BUFx2``: with it the
+mean ``clk`` insertion delay at SS, TT and FF is 359, 263 and 208 ps in
+the base and 358, 264 and 210 ps in the final revision, and ``pclk``'s is
+125, 94 and 77 ps and 117, 87 and 71 ps (run clean18). The ``clk`` root
+buffer of both lies 2.0 µm from its port; in release 1.5 the base's lay
+104 µm away and put 16.4 fF on the ``clk`` pin (runs/clock-trees.rst,
+which compares the trees of release 1.1).
 
-The metal revision's clock tree is the base's, untouched, and its models
-differ from the base's by at most 0.03 ps. When the top swaps the base or
-the metal revision for the final revision, the final revision's ``clk``
-registers are clocked 9 ps earlier at SS for the same edge at the pin, 9
-to 13 ps at TT and 9 to 15 ps at FF, and its ``pclk`` registers 28 to 30
-ps, 20 to 22 ps and 16 to 18 ps earlier. The top must balance its tree
+The metal revision's clock tree is the base's, untouched, and its models'
+clock tree paths differ from the base's by at most 0.02 ps. When the top swaps the base
+or the metal revision for the final revision, the final revision's earliest
+``clk`` register is clocked 8 ps earlier at SS and its latest 5 ps later for
+the same edge at the pin, 3 ps earlier and 6 ps later at TT, and 1 ps later
+and 5 ps later at FF, and its ``pclk`` registers 5 to 9 ps, 6 to 7 ps and
+6 ps earlier. The top must balance its tree
 again with the final revision's models at every corner, rather than
 carry one offset over, and time its interfaces to the block again.
 
@@ -408,11 +421,11 @@ arrays at each crossing with an M7 strap of the same net, and M9 straps at
 most 21.6 µm apart (Maladin-DPD integration notes, section Supplies). The
 block's share of the 3% static-drop limit is 1.5%, and the top's grid must
 keep the drop at the crossings within the other 1.5%. Sign-off's power
-(122.5 mW for the base and the metal revision, 123.8 mW for the final
-revision, at the sustained workload) counts the SRAMs twice, the views'
-own SRAM power and the specification's estimates on top, so it and the
-drop taken at it err high. The top's power budget takes 71.7 mW, 73.1
-mW and, for the low-power revision, 72.7 mW, the power with the
+(123.3 mW for the base and the metal revision, 124.4 mW for the final
+revision, at the sustained workload, run clean18) counts the SRAMs twice,
+the views' own SRAM power and the specification's estimates on top, so it
+and the drop taken at it err high. The top's power budget takes 72.5 mW,
+73.6 mW and, for the low-power revision, 72.7 mW, the power with the
 specification's SRAM estimates in place of the views' own (``make
 power-estimate``, integration notes, section Supplies).
 
@@ -424,8 +437,8 @@ check.
 
 Spares. Each revision carries 40 kits of spare cells (480 cells), listed
 by region in the integration notes, section Spare cells. The gates are
-``dont_touch`` with their inputs tied low. The metal revision uses six
-gates of kit ``spare_east_420``, so 474 remain for its next change. The
+``dont_touch`` with their inputs tied low. The metal revision uses seven
+gates of kit ``spare_east_420``, so 473 remain for its next change. The
 speed grade places its own 40 kits by the same rules, all unused, at
 places of its own placement.
 

@@ -173,19 +173,21 @@ power-estimate`` computes from sign-off's per-instance table.
      - with the SRAM estimates
      - drop on VDD, VSS
    * - ``dpd``
-     - 122.5 mW
-     - 71.7 mW
-     - 1.24%, 0.97%
+     - 123.3 mW
+     - 72.5 mW
+     - 1.23%, 1.11%
    * - ``dpd_metal1``
-     - 122.5 mW
-     - 71.7 mW
-     - 1.24%, 0.97%
+     - 123.3 mW
+     - 72.5 mW
+     - 1.23%, 1.11%
    * - ``dpd_final``
-     - 123.8 mW
-     - 73.1 mW
+     - 124.4 mW
+     - 73.6 mW
      - 1.23%, 0.97%
 
-All are estimates, at TT without glitch power, from run clean9.
+All are estimates, at TT without glitch power, from run clean18 (for
+``dpd_metal1`` run clean18b); the README's Targets table gives those of
+the other levels.
 
 Spare cells
 -----------

@@ -1,14 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder. WNS and TNS are
+Each row is one run of the flow, from a clean build folder unless the row
+names another. WNS and TNS are
 setup figures in ``func`` at SS with scan flops, clock gates, 5% OCV and
 the uncertainty in, and ideal clocks until the clock tree is built. Hold
 is at FF. Area is the placed standard-cell area without taps. The record
 of each deciding run is in the file named in the last column.
 
-runs/signoff.csv holds the main figures of the five levels from run clean13, of ``dpd_lp`` from
-run clean15 and of ``dpd_parity`` from run clean17. The sign-off
+runs/signoff.csv holds the main figures of the seven levels from run
+clean18, but those of ``dpd_metal1``, which come from run clean18b. The sign-off
 command writes it in ``make signoff SIGNOFF_FLAGS=--record`` and checks
 every later whole run against it within 2%.
 
@@ -665,3 +666,69 @@ every later whole run against it within 2%.
      - 49,529, metal1 49,529, final 51,989, fast 47,961, compact 49,487,
        lp 52,076, parity 50,996
      - signoff-release.rst
+   * - r1
+     - 9d93d9a and acf608e, development folder
+     - 4
+     - all seven levels to GDS after two stops (metal ECO's kit, parity
+       chain reorder); discarded, since the new netlist moved the columns,
+       macros and 64 pin places
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - signoff-abort.rst
+   * - r2
+     - 0555437 and c132097, development folder
+     - 4
+     - all seven levels to GDS on the frozen region areas; their views and
+       digests committed at 786c02b
+     - as clean18
+     - 0
+     - as clean18
+     - 0 short
+     - 0 router markers
+     - as clean18
+     - signoff-abort.rst
+   * - clean18
+     - 786c02b
+     - 4
+     - make signoff --record from a clean checkout, seven levels, at most
+       four sign-offs at a time: SIGNOFF PASS for dpd, final, fast,
+       compact and lp, OPEN for parity (tool rows), FAIL for metal1
+       (frozen, goals); three clock reports failed; record written, every
+       layout byte for byte r2's
+     - +38.4, metal1 +38.4, final +37.3, fast +21.0, compact +30.6, lp
+       +19.9, parity +25.3
+     - 0
+     - +7.6, metal1 +7.6, final +7.5, fast +8.3, compact +7.4, lp +7.3,
+       parity +7.5 (FF)
+     - 0 short
+     - 0 router markers, sign-off drc pass
+     - 50,205, metal1 50,205, final 52,827, fast 47,985, compact 49,891,
+       lp 51,723, parity 51,136
+     - signoff-abort.rst
+   * - r3
+     - a9e9ba8, development folder
+     - 4
+     - the metal revision's ECO alone on clean18's base, after six trials
+     - +38.4
+     - 0
+     - +7.6 (FF)
+     - not run
+     - 0 router markers
+     - 50,205, 7 spares in use
+     - signoff-abort.rst
+   * - clean18b
+     - a9e9ba8
+     - 4
+     - the metal revision's level alone with --record, in a copy of
+       clean18's folder: SIGNOFF OPEN (frozen, V5 and M6 pending)
+     - +38.4
+     - 0
+     - +7.6 (FF)
+     - not run
+     - 0 router markers, sign-off drc pass
+     - 50,205, 7 spares in use
+     - signoff-abort.rst

@@ -9,6 +9,11 @@ off by ``signoff/dpd_metal1.toml``. Figures below come from the trial runs
 on the layout of run clean8 and from run clean9 where marked; the two
 layouts are the same, byte for byte.
 
+This record is of the ECO that releases 1.1 to 1.5 carried. The base laid
+out again with the abort mend takes a different ECO, seven gates of one
+kit by their functions and 14 nets (runs/signoff-abort.rst, section Metal
+revision).
+
 The change
 ----------
 
