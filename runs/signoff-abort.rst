@@ -76,8 +76,9 @@ stages, in a development folder at ``TOOL_THREADS=8``.
 Run r1 (38 minutes for the seven levels, three at a time after the base)
 stopped twice. The metal revision's ECO found no spare kit with four NAND2
 and four INV gates free: the new netlist feeds all three ``CAUSE``
-registers without an inverter, and a kit holds two of each. It now takes
-each kind from the nearest kits (commit acf608e). The parity derivative's
+registers without an inverter, and a kit holds two of each. It then took
+each kind from the nearest kits (commit acf608e); since a9e9ba8 it makes
+every function from one kit (section Metal revision). The parity derivative's
 chain reorder found an inverter pair that repair had put on one scan link;
 the trace now follows inverter pairs (same commit). With both, every level
 built. The base's floorplan, though, derives its column widths from the
