@@ -10,3 +10,7 @@ export HOLD_REPAIR_TOOL_ARGS = -hold_missed_only
 
 # hand-off views: inputs of a gate that carry one signal are timed one by one, as sign-off times them
 export VIEWS_TOOL_HOOK = tools/views.tcl
+
+# the metal ECO's route: the change's nets go first and, without timing, keep to their guides' layers where
+# they can; the last option takes the list of those nets, which the stage appends
+export METAL1_ROUTE_TOOL_ARGS = -no_timing -first_nets
