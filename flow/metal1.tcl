@@ -338,8 +338,7 @@ detailed_route \
   -output_drc $report_dir/metal1_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -first_nets [lmap net [dict keys $changed] {$net getName}] \
-  -no_timing \
+  {*}$::env(METAL1_ROUTE_TOOL_ARGS) [lmap net [dict keys $changed] {$net getName}] \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 set markers [count_markers $report_dir/metal1_drc.rpt]
