@@ -18,6 +18,7 @@ export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 export CLOCK_BRANCH_TOLERANCE = 3
 export CLOCK_BRANCH_ROUNDS = 6
 export CLOCK_BRANCH_SAMPLES = 8
+export CLOCK_LATE_ROUNDS = 8
 # A branch's miss at the fast corner, relative to the corner's insertion delay, counts half as much as at the
 # slow one. Long trunks to the east strip are mostly wire, which does not scale between the corners, so
 # pads that even out one corner leave the other apart.

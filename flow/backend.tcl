@@ -263,15 +263,88 @@ proc mean_change {branches before roots} {
   return [list $slow $fast]
 }
 
+# A few register branches at the end of long trunks would set the target of every branch, and the whole tree
+# would be padded to them. Where a level bounds the spread, each register branch that lies more than the
+# spread above the median steps, in rounds, the repeater nearest to it that is not yet the fastest one
+# threshold voltage faster: its own leaf first, then its pads and the trunk above it towards the root, but no
+# repeater that also drives a register branch at or below the median, so that the tree as a whole keeps its
+# speed and the steps go where the branches lag. A repeater shared by several late branches steps once a
+# round. Returns the branches and a line for the record.
+proc speed_late_branches {clock branches estimate spread} {
+  set first ""
+  set steps 0
+  set round 0
+  while 1 {
+    set values [lsort -real [lmap {root branch} $branches {
+      if {[lindex $branch 2]} continue
+      lindex $branch 0
+    }]]
+    set median [lindex $values [expr {[llength $values] / 2}]]
+    set latest [lindex $values end]
+    if {$first eq ""} {
+      set first [list $latest $median]
+    }
+    if {$round >= $::env(CLOCK_LATE_ROUNDS)} {
+      break
+    }
+    set chains {}
+    set early {}
+    dict for {root branch} $branches {
+      set chain [repeaters_above $root]
+      if {[is_repeater [[$root getInst] getMaster]]} {
+        set chain [linsert $chain 0 [$root getInst]]
+      }
+      dict set chains $root $chain
+      lassign $branch slow fast memory
+      if {!$memory && $slow <= $median} {
+        foreach inst $chain {
+          dict set early $inst 1
+        }
+      }
+    }
+    set stepped {}
+    dict for {root branch} $branches {
+      lassign $branch slow fast memory
+      if {$memory || $slow <= $median + $spread} {
+        continue
+      }
+      foreach inst [dict get $chains $root] {
+        if {[dict exists $stepped $inst] || [dict exists $early $inst]} {
+          break
+        }
+        set faster [threshold_step [$inst getMaster] -1]
+        if {$faster ne "NULL"} {
+          $inst swapMaster $faster
+          dict set stepped $inst 1
+          break
+        }
+      }
+    }
+    if {![dict size $stepped]} {
+      break
+    }
+    incr steps [dict size $stepped]
+    incr round
+    set branches [clock_branches $clock $estimate]
+  }
+  lassign $first before median_before
+  return [list $branches [format "%d repeaters one threshold voltage faster in %d rounds, latest register branch\
+    %.1f -> %.1f ps over a median of %.1f -> %.1f ps, spread %s ps" $steps $round $before $latest $median_before $median $spread]]
+}
+
 # Every branch is brought to the latest register branch of its clock at the slow corner. A memory's branch
 # that is later still moves one level up the tree. Then, in rounds, each branch takes the step that leaves
 # it nearest its targets at both corners, which wires, gates and pads reach in different shares: a pad cell
 # ahead of its root, that pad in another threshold voltage, or the repeaters that drive its sinks one
 # threshold voltage faster or slower. Each step's effect at both corners is measured once beforehand on a
 # few branches, and a branch below a repeater that changes in a round waits for the next.
-proc balance_clock {clock record estimate prefix} {
+proc balance_clock {clock record estimate prefix {spread ""}} {
   set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
   set branches [clock_branches $clock $estimate]
+  if {$spread ne ""} {
+    set late [speed_late_branches $clock $branches $estimate $spread]
+    set branches [lindex $late 0]
+  }
   set target(slow) 0.0
   dict for {root branch} $branches {
     lassign $branch slow fast memory
@@ -460,9 +533,147 @@ proc balance_clock {clock record estimate prefix} {
     $range(slow) ps slow and $range(fast) ps fast after $steps steps"
   puts $record "  pad effects: [join [lmap {cell effect} $delays {format "%s %.1f/%.1f" $cell {*}$effect}] {, }] ps"
   puts $record "  leaf steps: [join [lmap {step effect} $leaf_steps {format "%+d %.1f/%.1f" $step {*}$effect}] {, }] ps"
+  if {$spread ne ""} {
+    puts $record "  late branches: [lindex $late 1]"
+  }
   dict for {root branch} $after {
     set first [expr {[dict exists $before $root] ? [format "%.1f/%.1f" {*}[lrange [dict get $before $root] 0 1]] : "-"}]
     puts $record "  [[$root getInst] getName] [[$root getMTerm] getName]: $first -> [format "%.1f/%.1f" {*}[lrange $branch 0 1]] ps\
       [expr {[lindex $branch 2] ? "(memory)" : ""}]"
   }
+}
+
+# Late clock arrival of each register and memory of a clock at one corner, as its hold check sees it, without
+# clock gates: a dict from the clock pin to the arrival.
+proc register_clock_arrivals {clock corner} {
+  set arrivals {}
+  foreach end [find_timing_paths -corner $corner -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+    if {![$end is_check] || [$end target_clk] ne $clock} {
+      continue
+    }
+    set path [$end target_clk_path]
+    set iterm [sta::sta_to_db_pin [$path pin]]
+    set master [[$iterm getInst] getMaster]
+    if {[is_clock_gate $master] || [dict exists $arrivals $iterm]} {
+      continue
+    }
+    dict set arrivals $iterm [sta::time_sta_ui [$path arrival]]
+  }
+  return $arrivals
+}
+
+# repeaters between a register's clock pin and the clock source, nearest first, through clock gates
+proc clock_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[is_clock_gate [$inst getMaster]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![is_repeater [$inst getMaster]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# On the routed layout, the tree's skew at the slow corner is trimmed by threshold voltage alone, which
+# needs no new wires. In rounds, the window of the bound's width that holds the most registers and memories
+# is found, and each sink after it steps the repeater nearest to it one threshold voltage faster, each sink
+# before it one slower. A repeater steps only where no sink below it lies on the window's other side, and
+# once a round. Returns a line for the record.
+proc trim_clock_thresholds {clock corner bound rounds} {
+  set steps 0
+  set first ""
+  for {set round 0} {1} {incr round} {
+    set arrivals [register_clock_arrivals $clock $corner]
+    set values [lsort -real [dict values $arrivals]]
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    if {$first eq ""} {
+      set first [list $low $high]
+    }
+    if {$high - $low <= $bound || $round >= $rounds} {
+      break
+    }
+    set best 0
+    set start $low
+    set last 0
+    set count [llength $values]
+    for {set index 0} {$index < $count} {incr index} {
+      set from [lindex $values $index]
+      while {$last < $count && [lindex $values $last] <= $from + $bound} {
+        incr last
+      }
+      if {$last - $index > $best} {
+        set best [expr {$last - $index}]
+        set start $from
+      }
+    }
+    set end [expr {$start + $bound}]
+    set chains {}
+    set span {}
+    dict for {iterm arrival} $arrivals {
+      set chain [clock_chain $iterm]
+      dict set chains $iterm $chain
+      foreach inst $chain {
+        if {[dict exists $span $inst]} {
+          lassign [dict get $span $inst] lower upper
+          dict set span $inst [list [expr {min($lower, $arrival)}] [expr {max($upper, $arrival)}]]
+        } else {
+          dict set span $inst [list $arrival $arrival]
+        }
+      }
+    }
+    set stepped {}
+    dict for {iterm arrival} $arrivals {
+      if {$arrival > $end} {
+        set step -1
+      } elseif {$arrival < $start} {
+        set step 1
+      } else {
+        continue
+      }
+      foreach inst [dict get $chains $iterm] {
+        lassign [dict get $span $inst] lower upper
+        if {[dict exists $stepped $inst] || ($step < 0 && $lower < $start) || ($step > 0 && $upper > $end)} {
+          break
+        }
+        set variant [threshold_step [$inst getMaster] $step]
+        if {$variant ne "NULL"} {
+          $inst swapMaster $variant
+          dict set stepped $inst 1
+          break
+        }
+      }
+    }
+    if {![dict size $stepped]} {
+      break
+    }
+    incr steps [dict size $stepped]
+  }
+  return [format "%s: %d repeaters stepped in %d rounds, registers and memories from %.1f to %.1f ps before and\
+    %.1f to %.1f ps after at %s, bound %s ps" [get_name $clock] $steps $round {*}$first $low $high $corner $bound]
+}
+
+# the trim above, where the level sets CLOCK_THRESHOLD_SKEW, recorded in the stage's reports
+proc trim_thresholds {stage} {
+  global report_dir
+  if {[level_setting CLOCK_THRESHOLD_SKEW] eq ""} {
+    return
+  }
+  set line [trim_clock_thresholds [get_clocks clk] slow $::env(CLOCK_THRESHOLD_SKEW) $::env(CLOCK_LATE_ROUNDS)]
+  puts $line
+  set record [open $report_dir/${stage}_thresholds.txt w]
+  puts $record $line
+  close $record
+}
+
+# a setting that only some levels give, or nothing
+proc level_setting {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
 }

@@ -142,7 +142,7 @@ global_route -allow_congestion
 # gated and free branches evened out
 set record [open $report_dir/7_cts_branches.txt w]
 foreach clock [all_clocks] {
-  balance_clock $clock $record global_routing clock_pad
+  balance_clock $clock $record global_routing clock_pad [level_setting CLOCK_TREE_SPREAD]
 }
 close $record
 

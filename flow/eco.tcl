@@ -13,6 +13,8 @@ proc connections {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
+# where the level bounds it, the tree's skew at the slow corner is first trimmed by threshold voltage
+trim_thresholds 9_eco
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)

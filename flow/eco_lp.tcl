@@ -128,6 +128,8 @@ proc trim_early_branches {clock bound record} {
 
 # Repair on the routed layout takes a margin on slew, since rerouted nets read up to 18% slower once
 # extracted than repair's estimate of them.
+# where the level bounds it, the tree's skew at the slow corner is first trimmed by threshold voltage
+trim_thresholds 9_eco
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 puts "eco: [misses_left] endpoints and pins to mend"

@@ -6,9 +6,11 @@ FROZEN_BASE_DEF ?= build/pnr/results/2_grid.def
 
 # The base's stages run on in their own rules, with the grid stage read from the base in place of being built.
 # The base is never made from here: a start that changed under the final layout would move its pins and grid.
+# The ECO trims the routed tree to 36 ps of late arrivals at SS by threshold voltage (flow/backend.tcl), which
+# keeps the skew within the bound of 44 ps and needs no new wires.
 FINAL_LAYOUT = $(MAKE) --no-print-directory PNR_DIR=$(FINAL_PNR_DIR) NETLIST=$(FINAL_NETLIST_SYNTH) \
   SCRIPT_2_grid=flow/frozen.tcl INPUT_2_grid='$(FROZEN_BASE_DEF) $(FINAL_NETLIST_SYNTH) flow/labels.tcl' \
-  FROZEN_BASE_DEF=$(FROZEN_BASE_DEF)
+  FROZEN_BASE_DEF=$(FROZEN_BASE_DEF) CLOCK_THRESHOLD_SKEW=36
 
 .PHONY: final-layout final-detail final-start
 final-start:

@@ -14,7 +14,12 @@ LP_LAYOUT_SETTINGS = SCRIPT_4_place=flow/place_compact.tcl SCRIPT_6_detail=flow/
   SCRIPT_7_cts=flow/cts_lp.tcl CTS_ROOT_DISTANCE=10 CTS_LEAF_BUFFER=BUFx4f_ASAP7_75t_L \
   CTS_BUFFERS='BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L' HOLD_SLACK_MARGIN=$(LP_HOLD_MARGIN) \
   CLOCK_BRANCH_TOLERANCE=$(LP_BRANCH_TOLERANCE) SCRIPT_9_eco=flow/eco_lp.tcl ECO_ROUTE_CALLS=3 ECO_SLEW_MARGIN=10 \
-  ECO_SWAP_PASSES=3 CLOCK_TRIM_BOUND=36
+  ECO_SWAP_PASSES=3 CLOCK_TRIM_BOUND=36 $(LP_CLOCK_SETTINGS)
+# The tree is held under the level's latency bound and within the skew bound of 44 ps (flow/backend.tcl):
+# before the tree and route stages set their targets, register branches that lag the median by more than
+# 30 and 10 ps step the repeaters that only they use one threshold voltage faster, and the ECO trims the
+# routed tree to 36 ps of late arrivals at SS by threshold voltage, which needs no new wires.
+LP_CLOCK_SETTINGS = CLOCK_TREE_SPREAD=30 CLOCK_ROUTE_SPREAD=10 CLOCK_THRESHOLD_SKEW=36
 
 LP_LAYOUT = $(MAKE) --no-print-directory PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_NETLIST_SYNTH) \
   SCRIPT_2_grid=flow/frozen.tcl INPUT_2_grid='$(FROZEN_BASE_DEF) $(LP_NETLIST_SYNTH) flow/labels.tcl' \

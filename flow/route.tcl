@@ -15,7 +15,7 @@ report_stage 8_route_global
 # evened out again on the global routes.
 set record [open $report_dir/8_route_branches.txt w]
 foreach clock [all_clocks] {
-  balance_clock $clock $record global_routing clock_route_pad
+  balance_clock $clock $record global_routing clock_route_pad [level_setting CLOCK_ROUTE_SPREAD]
 }
 close $record
 
