@@ -294,6 +294,77 @@ for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES)} {incr pass} {
   }
 }
 close $record
+
+# Hold ends that the routed repair left under the level's floor at the fast corner, such as a scan link between
+# two leaves far apart in the tree, get a hold buffer ahead of their pin, and only the nets of those buffers
+# are routed again.
+if {[level_setting ECO_HOLD_FLOOR] ne ""} {
+  set loads {}
+  foreach end [find_timing_paths -corner fast -path_delay min -slack_max $::env(ECO_HOLD_FLOOR) \
+      -group_path_count 100 -endpoint_path_count 1] {
+    if {[$end is_check]} {
+      lappend loads [sta::sta_to_db_pin [$end pin]]
+    }
+  }
+  set record [open $report_dir/9_eco_hold_floor.txt w]
+  puts $record "fast hold ends under $::env(ECO_HOLD_FLOOR) ps after the route: [llength $loads]"
+  if {[llength $loads]} {
+    global_route -start_incremental
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+      }
+    }
+    set changed {}
+    set index 0
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set net [$iterm getNet]
+      dict set changed $net 1
+      set name hold_floor_[incr index]
+      insert_buffer -buffer_cell $::env(ECO_HOLD_FLOOR_CELL) -load_pins [sta::db_to_sta_pin $iterm] \
+        -buffer_name $name -net_name ${name}_net -location [list [microns [$box xMin]] [microns [$box yMin]]]
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      dict set changed [$iterm getNet] 1
+      puts $record "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $::env(ECO_HOLD_FLOOR_CELL) [$buffer getName]"
+    }
+    adopt_new_cells
+    detailed_placement
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach net [dict keys $changed] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    for {set call 1} {$call <= $::env(ECO_ROUTE_CALLS)} {incr call} {
+      detailed_route \
+        -output_drc $report_dir/9_eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -verbose 1
+      set markers [count_markers $report_dir/9_eco_drc.rpt]
+      puts "detailed route of the hold buffers: $markers violations after call $call"
+      if {!$markers} {
+        break
+      }
+    }
+    if {$markers} {
+      error "eco: $markers router markers left after the hold buffers"
+    }
+    check_antennas -report_file $report_dir/9_eco_antennas.rpt
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $result_dir/9_eco.spef
+    read_spef $result_dir/9_eco.spef
+  }
+  close $record
+}
 save_checkpoint 9_eco
 
 report_stage 9_eco

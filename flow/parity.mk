@@ -24,7 +24,10 @@ PARITY_FLOOR_SETTINGS = SDC_FILE=$(PARITY_SDC) SHIFT_SDC_FILE=$(PARITY_SHIFT_SDC
 # The commit and read-back paths between the shadow and active coefficients cross the die from the east strip
 # to lane 0. On the second global route one of them missed setup by 64.2 ps, beyond the base's floor, and the
 # routed wires gave it +14.7 ps (run r2), so the floor is set below that estimate's error.
+# Hold ends that the ECO's routes leave under 8 ps at FF, where sign-off read the derivative's worst end 1.5 ps
+# under the flow's estimate (4.5 ps on a scan link between leaves 34 ps apart, run clean18c), get a hold buffer.
 PARITY_LAYOUT_SETTINGS = $(LP_LAYOUT_SETTINGS) SCAN_RESTITCH=1 RESTITCH_LEAF_BAND=10.8 MEMORY_GATE_DRIVE=x3 ROUTE_SLACK_FLOOR=-70 \
+  ECO_HOLD_FLOOR=8 ECO_HOLD_FLOOR_CELL=BUFx2_ASAP7_75t_R \
   INPUT_7_cts='$$(RESULTS_DIR)/6_detail.odb $$(SDC_FILE) $$(SHIFT_SDC_FILE) flow/backend.tcl flow/backend.mk flow/restitch.tcl'
 
 PARITY_LAYOUT = $(MAKE) --no-print-directory PNR_DIR=$(PARITY_PNR_DIR) NETLIST=$(PARITY_NETLIST_SYNTH) \
