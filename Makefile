@@ -224,7 +224,7 @@ signoff:
 	    $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-out-,$(SIGNOFF_LEVELS)); \
 	    echo "=== layouts" > $(SIGNOFF_LOGS)/released.out; \
 	    if $(MAKE) --no-print-directory check-released check-released-bad >> $(SIGNOFF_LOGS)/released.out 2>&1; then \
-	      echo "PASS layouts, byte for byte runs r2, r3 and r4" >> $(SIGNOFF_LOGS)/summary_build.txt; \
+	      echo "PASS layouts, byte for byte runs r2 to r5" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    else \
 	      echo "FAIL layouts, see $(SIGNOFF_LOGS)/released.out" >> $(SIGNOFF_LOGS)/summary_build.txt; \
 	    fi; \

@@ -130,8 +130,8 @@ vt-share-bad:
 	  fi
 
 # The levels' layouts must come out of every later build byte for byte. Their digests, taken from the build
-# of run r2, for the metal revision of run r3 and for the final, low-power and parity levels of run r4, are
-# written by make released-digests.
+# of run r2, for the metal revision of run r3, for the final and low-power revisions of run r4 and for the
+# parity derivative of run r5, are written by make released-digests.
 RELEASED_DIGESTS = runs/released-layouts.sha256
 RELEASED_LAYOUTS = build/pnr/final.def build/pnr/results/10_finish.odb build/metal1/pnr/final.def \
   build/metal1/pnr/results/11_metal1.odb build/final/pnr/final.def build/final/pnr/results/10_finish.odb \
