@@ -100,7 +100,9 @@ Every level was laid out again with the abort mend (commit 9d93d9a) and
 built, signed off and checked by run clean18, from a clean checkout of
 commit 786c02b with ``--record``; the views are those of that run, but
 for the metal revision's, which run clean18b made again with its ECO of
-commit a9e9ba8 (runs/signoff-abort.rst). The floorplan keeps release 1.5's columns, macros and pins, so the LEF and
+commit a9e9ba8 (runs/signoff-abort.rst), and for the final, low-power and
+parity levels', whose clock trees run r4 built again within the bounds of
+their clock reports and run clean18c signed off (runs/signoff-trees.rst). The floorplan keeps release 1.5's columns, macros and pins, so the LEF and
 pin order file of every level are byte for byte those of release 1.5,
 and the parity derivative's equal them too. The Liberty views and the
 scan-chain files are new. When the top takes the new layouts it reads the
@@ -109,7 +111,8 @@ and LVS again; its floorplan, pins and power grid stay as they are.
 Release 1.6 is not made yet. The figures in the sections below name the
 run that made them; a figure of a run before clean18 is of release 1.5's
 layouts and was not measured again on the new ones, and the README's
-Targets table holds each level's sign-off figures of run clean18.
+Targets table holds each level's sign-off figures of runs clean18,
+clean18b and clean18c.
 
 Metal revision in place of the base
 -----------------------------------
@@ -231,28 +234,31 @@ supply grid (runs/signoff-lp.rst). Its views are built by ``make
 lp-views`` and kept under ``views/dpd_lp``. The top takes it in the final
 revision's place unchanged and gains:
 
-- The power. At the sustained workload sign-off gives 90.3 mW, with the
-  SRAMs counted twice, against the final revision's 124.4 mW, and 72.7 mW
+- The power. At the sustained workload sign-off gives 90.2 mW, with the
+  SRAMs counted twice, against the final revision's 124.4 mW, and 72.6 mW
   with the specification's SRAM estimates against 73.6 mW (estimates,
-  run clean18). The memories' view power falls from 50.8 to 17.6 mW,
+  run clean18c). The memories' view power falls from 50.8 to 17.6 mW,
   since their clocks now run only with their enables; the
   specification's estimates do not follow the clocks, so the top's
-  budget gains 0.9 mW. In release 1.5's layouts (run clean15, not
+  budget gains 1.0 mW. In release 1.5's layouts (run clean15, not
   measured again) the standard cells drew 26.3, 32.7 and 42.7 mW at SS,
   TT and FF (the final revision's 26.5, 33.1 and 43.1 mW, ``make
   power-corners``), 3.68 W/mm² with the estimates (3.70 for the final
   revision), and over the whole workload run sign-off gave 62.1 mW
-  against 98.4 mW. The static drop falls to 0.92% on the worst rail (run
-  clean18).
+  against 98.4 mW. The static drop falls to 0.99% on the worst rail (run
+  clean18c).
 - The insertion delays. The ``clk`` root buffer lies 3.4 µm from its port
   (the final revision's 2.0 µm, run clean18). At a 20 ps edge the ``clk``
-  registers lie 316 to 374 ps after the pin at SS, 236 to 272 ps at TT and
-  183 to 224 ps at FF, against the final revision's 328 to 385, 245 to 281
-  and 195 to 229 ps, so the top balances its tree again with these models.
-  The ``pclk`` registers lie 107 to 116, 82 to 89 and 67 to 73 ps after
-  the pin, 1 to 3 ps earlier than the final revision's. Sign-off's mean
-  ``clk`` insertion with a ``BUFx2`` on the pin is 344, 252 and 201 ps at
-  SS, TT and FF, against the final revision's 358, 264 and 210 ps.
+  registers lie 307 to 356 ps after the pin at SS, 224 to 273 ps at TT and
+  178 to 230 ps at FF, against the final revision's 334 to 385, 246 to 281
+  and 196 to 229 ps, so the top balances its tree again with these models;
+  the spread at FF is the wider, since the tree is trimmed at SS
+  (runs/signoff-trees.rst). The ``pclk`` registers lie 108 to 117, 83 to
+  90 and 68 to 74 ps after the pin, up to 2 ps earlier than the final
+  revision's. Sign-off's mean
+  ``clk`` insertion with a ``BUFx2`` on the pin is 335, 251 and 204 ps at
+  SS, TT and FF, against the final revision's 359, 265 and 211 ps (run
+  clean18c).
 - The memories' clocks. Each capture RAM's clock passes a clock gate that
   follows the RAM's enable, and each table's write clock one that follows
   its write enable. The gates' test pins take ``scan_en``, so the macros
@@ -319,23 +325,25 @@ and gains or changes:
   macro of each pair 9.018 µm east of its code macro. The pass-through
   fence stands 3.24 µm east of the base's, still under its pins.
 - The power. With the specification's estimates (3 mW a capture macro,
-  4 mW a table and a parity file) the block draws 88.5 mW at the
-  sustained workload, against the low-power revision's 72.7 mW, and
-  sign-off's figure, which counts the SRAMs twice, is 119.0 mW
-  (estimates, the stand-in run of ``make parity-power`` in run clean18).
+  4 mW a table and a parity file) the block draws 88.3 mW at the
+  sustained workload, against the low-power revision's 72.6 mW, and
+  sign-off's figure, which counts the SRAMs twice, is 118.8 mW
+  (estimates, the stand-in run of ``make parity-power`` in run clean18d).
   On its first layout the standard cells drew 25.8, 32.4 and 42.1 mW at
   SS, TT and FF (the low-power revision's 26.3, 32.7 and 42.7 mW, ``make
   parity-power-corners``, run clean17); that was not measured again. The
   static drop is 1.43% on VDD and 1.28% on VSS, worst at the parity
-  files (run clean18).
+  files (run clean18d).
 - The insertion delays. On the extracted layout (``make
-  parity-clock-report``, run clean18) the ``clk`` registers lie 344 to
-  371 ps after the pin at SS, 245 to 267 ps at TT and 187 to 210 ps at FF,
-  against the low-power revision's 320 to 361, 233 to 256 and 179 to 208
-  ps by the same report, and the ``pclk`` registers 117 to 120, 86 to 88
-  and 67 to 70 ps against 111 to 115, 83 to 86 and 66 to 69 ps. The mean
-  at SS, 355.5 ps, and sign-off's, 361 ps, miss the derivative's bar of
-  348 ps. The top balances its tree again with the derivative's models.
+  parity-clock-report``, run r4) the ``clk`` registers lie 300 to 336 ps
+  after the pin at SS, 216 to 244 ps at TT and 169 to 192 ps at FF,
+  against the low-power revision's 310 to 346, 224 to 259 and 174 to
+  215 ps by the same report, and the ``pclk`` registers 119 to 122, 87 to
+  90 and 69 to 71 ps against 112 to 116, 83 to 87 and 66 to 70 ps. The
+  mean at SS, 325.3 ps, and sign-off's, 331.6 ps with a ``BUFx2`` on the
+  pin (run clean18d), meet the derivative's bar of 348 ps, and so does
+  every register. The top balances its tree again with the derivative's
+  models.
 
 The LEF and the pin order file equal the low-power revision's byte for
 byte, since the abstract covers the whole die and the pins are the base's.
@@ -367,15 +375,15 @@ the end of its clock tree path. At a 20 ps edge on the clock pin:
    * - ``clk``
      - SS
      - 336 to 380 ps
-     - 328 to 385 ps
+     - 334 to 385 ps
    * - ``clk``
      - TT
      - 248 to 275 ps
-     - 245 to 281 ps
+     - 246 to 281 ps
    * - ``clk``
      - FF
      - 194 to 224 ps
-     - 195 to 229 ps
+     - 196 to 229 ps
    * - ``pclk``
      - SS
      - 115 to 127 ps
@@ -391,8 +399,9 @@ the end of its clock tree path. At a 20 ps edge on the clock pin:
 
 Sign-off's constraints drive each clock port from a ``BUFx2``: with it the
 mean ``clk`` insertion delay at SS, TT and FF is 359, 263 and 208 ps in
-the base and 358, 264 and 210 ps in the final revision, and ``pclk``'s is
-125, 94 and 77 ps and 117, 87 and 71 ps (run clean18). The ``clk`` root
+the base and 359, 265 and 211 ps in the final revision, and ``pclk``'s is
+125, 94 and 77 ps and 117, 87 and 71 ps (run clean18, and run clean18c
+for the final revision). The ``clk`` root
 buffer of both lies 2.0 µm from its port; in release 1.5 the base's lay
 104 µm away and put 16.4 fF on the ``clk`` pin (runs/clock-trees.rst,
 which compares the trees of release 1.1).
@@ -400,8 +409,8 @@ which compares the trees of release 1.1).
 The metal revision's clock tree is the base's, untouched, and its models'
 clock tree paths differ from the base's by at most 0.02 ps. When the top swaps the base
 or the metal revision for the final revision, the final revision's earliest
-``clk`` register is clocked 8 ps earlier at SS and its latest 5 ps later for
-the same edge at the pin, 3 ps earlier and 6 ps later at TT, and 1 ps later
+``clk`` register is clocked 2 ps earlier at SS and its latest 5 ps later for
+the same edge at the pin, 2 ps earlier and 6 ps later at TT, and 2 ps later
 and 5 ps later at FF, and its ``pclk`` registers 5 to 9 ps, 6 to 7 ps and
 6 ps earlier. The top must balance its tree
 again with the final revision's models at every corner, rather than
@@ -425,7 +434,7 @@ keep the drop at the crossings within the other 1.5%. Sign-off's power
 revision, at the sustained workload, run clean18) counts the SRAMs twice,
 the views' own SRAM power and the specification's estimates on top, so it
 and the drop taken at it err high. The top's power budget takes 72.5 mW,
-73.6 mW and, for the low-power revision, 72.7 mW, the power with the
+73.6 mW and, for the low-power revision, 72.6 mW, the power with the
 specification's SRAM estimates in place of the views' own (``make
 power-estimate``, integration notes, section Supplies).
 

@@ -186,8 +186,9 @@ power-estimate`` computes from sign-off's per-instance table.
      - 1.23%, 0.97%
 
 All are estimates, at TT without glitch power, from run clean18 (for
-``dpd_metal1`` run clean18b); the README's Targets table gives those of
-the other levels.
+``dpd_metal1`` run clean18b, for ``dpd_final`` run clean18c, with the same
+figures as in run clean18); the README's Targets table gives those of the
+other levels.
 
 Spare cells
 -----------

@@ -732,3 +732,68 @@ every later whole run against it within 2%.
      - 0 router markers, sign-off drc pass
      - 50,205, 7 spares in use
      - signoff-abort.rst
+   * - t1 to t11
+     - steps of 9523c72 and 816c9f0 on their way, development folder
+     - 4
+     - the tree, route, ECO and finish stages of the final, low-power and
+       parity levels on copies of run clean18's and run r4's databases,
+       judged by the clock report and the ECO's hold
+     - +1.7 to +35.8 after the ECO
+     - 0
+     - +6.0 to +13.9 (FF, the flow's extraction)
+     - not kept
+     - not run
+     - not kept
+     - signoff-trees.rst
+   * - r4
+     - 9523c72, a copy of clean18's folder
+     - 4
+     - ``dpd_final``, ``dpd_lp`` and ``dpd_parity`` to GDS from the tree
+       stage; their views and digests committed at 76fbb51
+     - as clean18c
+     - 0
+     - as clean18c
+     - 0 short
+     - 0 router markers
+     - as clean18c
+     - signoff-trees.rst
+   * - clean18c
+     - 76fbb51, the same folder
+     - 4
+     - the three levels built again from their sources and signed off
+       with --record, one level each: SIGNOFF PASS for ``dpd_final`` and
+       ``dpd_lp``, every own check passing; ``dpd_parity`` OPEN on its
+       tool rows with hold at FF under the block's margin, its own checks
+       stopped
+     - final +46.2, lp +24.6, parity +35.5
+     - 0
+     - final +7.5, lp +7.4, parity +4.5 (FF)
+     - 0 short
+     - 0 router markers, sign-off drc pass
+     - 52,806, lp 51,673, parity 50,756
+     - signoff-trees.rst
+   * - r5
+     - 816c9f0, the same folder
+     - 4
+     - ``dpd_parity`` to GDS again, with its ECO's hold floor; the
+       low-power revision laid out again with the same ECO script, byte
+       for byte run r4's; views and digests committed at c526837
+     - +25.8
+     - 0
+     - +8.0 (FF, the flow's extraction)
+     - 0 short
+     - 0 router markers
+     - 50,765
+     - signoff-trees.rst
+   * - clean18d
+     - c526837, the same folder
+     - 4
+     - ``dpd_parity`` built again from its sources and signed off with
+       --record: SIGNOFF OPEN on its three tool rows, every own check passing
+     - +35.5
+     - 0
+     - +6.6 (FF)
+     - 0 short
+     - 0 router markers, sign-off drc pass
+     - 50,765
+     - signoff-trees.rst

@@ -61,41 +61,41 @@ dpd_final,bench_passthrough_cycles,2
 dpd_final,bench_sample_rate_msps,1125
 dpd_final,bench_workload_from_ns,129982
 dpd_final,bench_workload_to_ns,132022
-dpd_final,cell_area_um2,8320.89
-dpd_final,cell_utilisation_pct,56.4185
+dpd_final,cell_area_um2,8319.22
+dpd_final,cell_utilisation_pct,56.4071
 dpd_final,core_area_um2,18681.1
 dpd_final,die_area_um2,19744.8
 dpd_final,die_aspect,2
 dpd_final,excepted_endpoints,352
 dpd_final,exceptions,18
-dpd_final,hold_slack_ns,0.007498
+dpd_final,hold_slack_ns,0.007473
 dpd_final,max_delays_ns,0.8888
 dpd_final,period_ns,0.8888
-dpd_final,power_mw,124.399
-dpd_final,setup_slack_ns,0.037254
+dpd_final,power_mw,124.37
+dpd_final,setup_slack_ns,0.046211
 dpd_final,synth_cells,43359
 dpd_final,timed_endpoints,37484
-dpd_final,wire_length_um,436315
+dpd_final,wire_length_um,436286
 dpd_lp,bench_latency_cycles,10
 dpd_lp,bench_passthrough_cycles,2
 dpd_lp,bench_sample_rate_msps,1125
 dpd_lp,bench_workload_from_ns,129982
 dpd_lp,bench_workload_to_ns,132022
-dpd_lp,cell_area_um2,8239.61
-dpd_lp,cell_utilisation_pct,55.8674
+dpd_lp,cell_area_um2,8239.25
+dpd_lp,cell_utilisation_pct,55.8649
 dpd_lp,core_area_um2,18681.1
 dpd_lp,die_area_um2,19744.8
 dpd_lp,die_aspect,2
 dpd_lp,excepted_endpoints,352
 dpd_lp,exceptions,18
-dpd_lp,hold_slack_ns,0.007301
+dpd_lp,hold_slack_ns,0.007425
 dpd_lp,max_delays_ns,0.8888
 dpd_lp,period_ns,0.8888
-dpd_lp,power_mw,90.3021
-dpd_lp,setup_slack_ns,0.0199
+dpd_lp,power_mw,90.1824
+dpd_lp,setup_slack_ns,0.024581
 dpd_lp,synth_cells,43550
 dpd_lp,timed_endpoints,37508
-dpd_lp,wire_length_um,414565
+dpd_lp,wire_length_um,415147
 dpd_metal1,bench_latency_cycles,10
 dpd_metal1,bench_passthrough_cycles,2
 dpd_metal1,bench_sample_rate_msps,1125
@@ -120,17 +120,17 @@ dpd_parity,bench_passthrough_cycles,2
 dpd_parity,bench_sample_rate_msps,1125
 dpd_parity,bench_workload_from_ns,129982
 dpd_parity,bench_workload_to_ns,132022
-dpd_parity,cell_area_um2,8299.21
-dpd_parity,cell_utilisation_pct,58.6582
+dpd_parity,cell_area_um2,8269.41
+dpd_parity,cell_utilisation_pct,58.4476
 dpd_parity,core_area_um2,18681.1
 dpd_parity,die_area_um2,19744.8
 dpd_parity,die_aspect,2
 dpd_parity,excepted_endpoints,356
 dpd_parity,exceptions,18
-dpd_parity,hold_slack_ns,0.007502
+dpd_parity,hold_slack_ns,0.006555
 dpd_parity,max_delays_ns,0.8888
 dpd_parity,period_ns,0.8888
-dpd_parity,setup_slack_ns,0.025308
+dpd_parity,setup_slack_ns,0.035495
 dpd_parity,synth_cells,44426
 dpd_parity,timed_endpoints,38208
-dpd_parity,wire_length_um,473767
+dpd_parity,wire_length_um,474186
